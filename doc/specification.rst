@@ -1,0 +1,332 @@
+Queenstown-NIE specification
+============================
+
+Queenstown-NIE is a four-port 100GbE network impairment engine in ASAP7 at
+1.1 GHz. Behind an upstream DRAM delay line that adds the base WAN delay, it
+adds per-flow fine delay, jitter, Gilbert-Elliott loss, duplication and
+reordering. What you see at its ports and registers is in the interface
+document. This document gives the design behind it: levels, clocks, buses,
+memories, pipelines and floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - top
+     - ``impairment_engine``
+     - 1
+     - 10,000 own (corrected at the first synthesis)
+     - none
+   * - slice
+     - ``impairment_slice``
+     - ``u_slice_0`` to ``u_slice_3``
+     - 22,000
+     - 9 x ``fakeram_256x128``, 3 x ``fakeram7_256x32``
+   * - scheduler
+     - ``release_scheduler``
+     - ``u_scheduler``
+     - 18,000
+     - 12 x ``fakeram_256x64``
+
+Each macro sits behind a wrapper (``sram_256x128``, ``sram_256x64``,
+``sram_256x32``) with ports ``clk``, ``ce``, ``we``, ``addr[7:0]``,
+``wdata``, ``rdata``. The project's own simulation model of each macro
+(``rtl/models/``) overwrites the word on a write, returns the old word on a
+read during a write one cycle after the access, and returns X in any cycle
+after one with ``ce_in`` low. Read data must be used or captured in the cycle
+after the read. Clock gates sit behind ``clock_gate`` (ICGx1 with ``SE`` tied
+to ``scan_en``) and reset synchronizers behind ``reset_sync``.
+
+Clocks and resets
+-----------------
+
+``clk`` has a period of 0.909 ns in mode ``func`` and 10 ns in mode ``shift``.
+``cfg_clk`` is made in the top by a ``clock_gate`` on ``clk`` whose enable is
+``cfg_phase`` and whose test enable is ``scan_en``.
+
+Each reset passes through ``reset_sync`` (two flops with asynchronous clear,
+off the scan chains, bypassed by ``test_mode``), then through two plain flops on
+the same clock, so that assertion is synchronous too. The core reset then
+passes one distribution register for each partition and one for the top's own
+logic, so every level leaves reset in the same cycle. Every other flop has a
+synchronous reset, taken from these registers only.
+
+Every partition and the top keep a timebase counter that is 0 in the first
+cycle in which their ``rst_n`` input is high, so all counters agree. The slot
+is the counter without its two low bits (31 bits kept). Phase
+``counter[1:0]`` = p is port p's turn in the scheduler.
+
+Partition ports
+---------------
+
+``impairment_slice``
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock, synchronous reset (active low)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Scan chains (outputs tied low until stitching)
+   * - ``rx_tvalid``, ``rx_tready``, ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tid``
+     - in/out
+     - 1, 1, 128, 16, 1, 8
+     - Ingress, straight from the top's ``rx<p>`` port
+   * - ``eg_valid``, ``eg_data``, ``eg_keep``, ``eg_last``, ``eg_id``
+     - out
+     - 1, 128, 16, 1, 8
+     - Egress beats to the top's egress FIFO, one a cycle at most
+   * - ``eg_credit``
+     - in
+     - 1
+     - One egress FIFO entry freed. The slice starts with 8 credits
+   * - ``desc_valid``, ``desc_slot``, ``desc_cell``, ``desc_length``, ``desc_flow``, ``desc_free``
+     - out
+     - 1, 16, 9, 14, 8, 1
+     - Descriptor: release slot bits 15:0, first cell, length in bytes, flow,
+       free flag
+   * - ``desc_fifo_credit``
+     - in
+     - 1
+     - One entry of the scheduler's input FIFO freed. The slice starts with 8
+   * - ``desc_entry_credit``
+     - in
+     - 1
+     - One descriptor entry of the port freed. The slice starts with 512
+   * - ``grant_valid``, ``grant_cell``, ``grant_length``, ``grant_flow``, ``grant_free``
+     - in
+     - 1, 9, 14, 8, 1
+     - Grant: the packet to send now
+   * - ``grant_credit``
+     - out
+     - 1
+     - One entry of the slice's grant FIFO freed. The scheduler starts with 4
+   * - ``cfg_req_valid``, ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``, ``cfg_req_tag``
+     - in
+     - 1, 1, 12, 32, 4
+     - Configuration request: a one-cycle pulse, byte offset in the block
+   * - ``cfg_rsp_valid``, ``cfg_rsp_tag``, ``cfg_rsp_rdata``
+     - out
+     - 1, 4, 32
+     - Configuration response: a one-cycle pulse with the request's tag
+
+A slice sends a descriptor only while it holds both a FIFO credit and an
+entry credit (two of each for a duplicate), and each ``*_valid`` is a single
+cycle pulse: there is no ready signal on these buses. A credit is a one-cycle
+pulse on its credit wire.
+
+``release_scheduler``
+~~~~~~~~~~~~~~~~~~~~~
+
+The same buses for the four ports, packed with port p in bits
+``[W*(p+1)-1:W*p]``: ``desc_valid[3:0]``, ``desc_slot[63:0]``,
+``desc_cell[35:0]``, ``desc_length[55:0]``, ``desc_flow[31:0]``,
+``desc_free[3:0]``, ``desc_fifo_credit[3:0]`` (out), ``desc_entry_credit[3:0]``
+(out), ``grant_valid[3:0]``, ``grant_cell[35:0]``, ``grant_length[55:0]``,
+``grant_flow[31:0]``, ``grant_free[3:0]``, ``grant_credit[3:0]`` (in), plus
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[1:0]``,
+``scan_out[1:0]`` and one configuration bus as on the slice.
+
+Configuration bus
+-----------------
+
+The top holds at most one request outstanding to each partition, and a
+partition answers every request exactly once, after any number of cycles. The
+tag lets the top drop a response that belongs to an access that a reset has
+ended. A read returns ``cfg_rsp_rdata``, and a write returns a response with
+``cfg_rsp_rdata`` of 0.
+
+Stations and credits
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Stations in the top, each way
+     - Credits
+   * - descriptor, slice to scheduler
+     - 1 (credits back: 1)
+     - 8 FIFO entries, 512 descriptor entries
+   * - grant, scheduler to slice
+     - 1 (credits back: 1)
+     - 4 grant FIFO entries
+   * - egress, slice to egress FIFO
+     - 2 (credits back: 2)
+     - 8 egress FIFO entries
+   * - configuration
+     - 1 each way
+     - one request outstanding
+
+Release path budget
+-------------------
+
+From the cycle in which the timebase enters a packet's release slot to its
+first beat at ``tx<p>_tdata``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - port turn in the scheduler's slot
+     - 0 to 3
+   * - grant register in the scheduler
+     - 1
+   * - grant station in the top
+     - 1
+   * - grant input register in the slice
+     - 1
+   * - wait for a read cycle, SRAM read, read register
+     - 3
+   * - slice egress register
+     - 1
+   * - egress stations in the top
+     - 2
+   * - egress FIFO output register
+     - 1
+   * - total at worst
+     - 13, with 3 cycles of margin
+
+The lead F of 6 slots covers the descriptor's way from issue to the wheel: the
+issue slot is rounded down (3 cycles), the slice's descriptor register (1),
+the station (1), the scheduler's input FIFO (1), the wait for the port turn
+(up to 3), the enqueue pipeline (up to 6), and the releaser's read-ahead of one
+slot (4): 19 cycles, under 24.
+
+Scheduler rules
+---------------
+
+- One enqueue pipeline and one release pipeline, time-shared over the ports,
+  port p in phase p of each slot.
+- Each port owns a wheel SRAM (512 slots, two a word, head and tail of each
+  slot) and two descriptor SRAMs A and B (256 entries each; descriptor id bit
+  8 selects the SRAM).
+- Slot lists are first in, first out. Occupancy of every wheel slot is held in
+  flops (512 bits a port), cleared by reset and by the releaser. A wheel word
+  is only meaningful while its slot's bit is set, so the wheel SRAM needs no
+  clearing sweep.
+- One free descriptor a port is held in a register. An enqueue takes it, and
+  the same turn's release or a free-list read refills it, so an enqueue never
+  waits for a free-list read and may use either descriptor SRAM.
+- The releaser grants one descriptor a port a slot, when it holds a grant
+  credit. When its list is empty it jumps to the next occupied slot that is
+  due, found from the occupancy bits, or to the current slot when none is.
+- A descriptor whose slot the releaser has already taken joins the next slot
+  that the releaser takes (counted as late). A descriptor whose slot lies 512
+  or more slots past the releaser waits at the head of the port's input FIFO
+  (counted as far) until it is less than 512 slots past.
+- A descriptor entry credit returns to the slice when the descriptor is
+  granted; a FIFO credit when the enqueue pipeline takes the descriptor.
+
+Slice rules
+-----------
+
+- Cells are 64 bytes. A cell id is 9 bits: bit 8 selects bank group (banks 0
+  to 3 or 4 to 7) and bits 7:0 the address. Beat k of a cell is in bank k of
+  its group. Even cycles (timebase bit 0 = 0) write, odd cycles read.
+- The free list is a FIFO of free cell ids, two a word, in one 256x32 SRAM.
+  Cells never used are handed out by a counter after reset.
+- The cell-link SRAM holds each cell's next cell, two a word (word id[7:0],
+  half id[8]), written by read-modify-write.
+- The profile SRAM is read once a packet, on its first beat. The state SRAM is
+  read, decided on and written back once a packet, at issue, at most once every
+  four cycles, with a bypass for a write still in flight.
+- Packets that complete wait in a pending-packet queue for their decision and
+  for descriptor credits. When the queue is full ``rx_tready`` falls.
+- A lost or oversize packet's cells are freed by walking its links.
+- The grant FIFO holds 4 grants. The reader reads one cell per odd cycle into
+  two 512-bit registers used in turn, follows the links, frees cells of a grant
+  that carries the free flag, and sends beats under egress credits.
+- A background sweep keeps every stored last release slot within 2^16 slots
+  behind the timebase, so an idle flow's old slot is never mistaken for a
+  pending one across the counter's wrap.
+- Spare gates and flops for the late change are placed beside the release-slot
+  logic.
+
+Slice internals
+---------------
+
+The slice is ``impairment_slice`` (data path: timebase, ingress FIFO, packet
+writer, free list, cell links, grant FIFO, packet reader, egress, cell
+freeing) around one ``slice_control`` (profile and state SRAMs, random
+generators, decisions, release slot, descriptor issue with credits, port
+registers and counters). They meet on these signals, all on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Description
+   * - ``timebase``
+     - data path
+     - 33
+     - Cycle counter bits 32:0 (slot in 32:2, phase in 1:0), 0 in the first
+       cycle with ``rst_n`` high
+   * - ``ready``
+     - control
+     - 1
+     - Profile and state SRAMs are cleared after reset
+   * - ``enable``
+     - control
+     - 1
+     - ``CTRL.ENABLE``
+   * - ``first_valid``, ``first_flow``
+     - data path
+     - 1, 8
+     - Pulse in the cycle in which a packet's first beat moves at ``rx``
+   * - ``packet_room``
+     - control
+     - 1
+     - 1 while the control's packet queue can take at least two more packets
+   * - ``done_valid``, ``done_cell``, ``done_length``, ``done_oversize``
+     - data path
+     - 1, 9, 14, 1
+     - Pulse once a packet's last cell and links are written: first cell,
+       length in bytes, and whether the packet was over 16,383 bytes. Done
+       events come in the order of the first events.
+   * - ``discard_valid``, ``discard_cell``, ``discard_length``
+     - control
+     - 1, 9, 14
+     - A lost or oversize packet whose cells the data path must free; held
+       until ``discard_ready``
+   * - ``discard_ready``
+     - data path
+     - 1
+     - Takes the discard in a cycle in which both are 1
+   * - ``rx_packet_event``, ``tx_packet_event``
+     - data path
+     - 1, 1
+     - Pulses for ``RX_PACKETS`` (last beat moved at ``rx``) and
+       ``TX_PACKETS`` (last beat sent at ``eg``)
+   * - ``free_cells``
+     - data path
+     - 10
+     - Free cells, for ``FREE_CELLS``
+
+An oversize packet goes through the control's queue like any other, so that
+packets keep their order, but takes no draws and no descriptor. The
+configuration bus, the descriptor bus and its credits go straight from the
+slice's ports to ``slice_control``.
