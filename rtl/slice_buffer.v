@@ -1,0 +1,50 @@
+// Packet buffer banks
+
+module slice_buffer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         phase_odd,
+    input  wire         write_valid,
+    input  wire [8:0]   write_cell,
+    input  wire [511:0] write_data,
+    input  wire         read_valid,
+    input  wire [8:0]   read_cell,
+    output wire [511:0] read_data
+);
+
+    wire [7:0] address = phase_odd ? read_cell[7:0] : write_cell[7:0];
+    wire [1:0] group_access;
+    wire [1023:0] bank_rdata;
+
+    // Even cycles write a group and odd cycles read one
+    assign group_access[0] = phase_odd ? (read_valid & ~read_cell[8]) : (write_valid & ~write_cell[8]);
+    assign group_access[1] = phase_odd ? (read_valid & read_cell[8]) : (write_valid & write_cell[8]);
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            sram_256x128 u_bank (
+                .clk   (clk),
+                .ce    (group_access[bank / 4]),
+                .we    (~phase_odd),
+                .addr  (address),
+                .wdata (write_data[128 * (bank % 4) +: 128]),
+                .rdata (bank_rdata[128 * bank +: 128])
+            );
+        end
+    endgenerate
+
+    // Select the group read in the previous cycle
+    reg read_group;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_group <= 1'b0;
+        end else begin
+            read_group <= read_cell[8];
+        end
+    end
+
+    assign read_data = read_group ? bank_rdata[1023:512] : bank_rdata[511:0];
+
+endmodule
