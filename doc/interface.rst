@@ -90,6 +90,8 @@ ones in the last beat's ``tkeep``. A packet of zero bytes (one beat with
 received, ``tkeep`` all ones except on the last beat, and on the last beat
 ``tkeep`` with the low ``length mod 16`` bits set (all 16 when that is 0 and the
 length is not). A zero-byte packet leaves as one beat with ``tkeep`` all low.
+A last beat with ``tkeep`` all low that follows other beats adds no bytes, and
+the packet leaves without it.
 ``tx<p>_tid`` carries the packet's flow ID on every beat.
 
 ``rx<p>_tready`` is driven straight from a flop. It is low while the core
@@ -253,7 +255,13 @@ Registers
 The AXI4-Lite slave runs on ``cfg_clk`` with a 16-bit byte address and 32-bit
 data. Accesses are word-aligned, ``WSTRB`` is ignored (a write sets the whole
 word), and ``AWPROT`` and ``ARPROT`` are ignored. The slave handles one access
-at a time, and a write and a read that arrive together are served write first.
+at a time and takes the write address and data together. A write counts as
+arrived when ``AWVALID`` or ``WVALID`` is high, and a write and a read that
+arrive together are served write first. Bits 11:0 of the address select the
+register within a block.
+
+At power-up, assert ``rst_n`` and ``cfg_rst_n`` together. Later, either can be
+asserted alone.
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +390,17 @@ Slice registers
      - ``DUPLICATED_PACKETS``
      - RO
      - 0
-     - Packets duplicated
+     - Packets duplicated, lost packets not counted
    * - 0x050
      - ``REORDERED_PACKETS``
      - RO
      - 0
-     - Packets reordered
+     - Packets reordered, lost packets not counted
    * - 0x054
      - ``SATURATED_PACKETS``
      - RO
      - 0
-     - Packets whose offset was cut to 500 slots
+     - Packets whose offset was cut to 500 slots, lost packets not counted
    * - 0x058
      - ``OVERSIZE_PACKETS``
      - RO
@@ -407,7 +415,8 @@ Slice registers
      - ``FREE_DESCRIPTORS``
      - RO
      - 512
-     - Descriptor credits the slice holds: free entries in the scheduler
+     - Descriptor credits the slice holds: free entries in the scheduler,
+       less those reserved by a packet being issued
 
 Counters are 32 bits, wrap, and are cleared only by the core reset.
 
@@ -493,8 +502,9 @@ Resets alone
        ``tx<p>_tvalid`` fall, counters, profiles, state and generators return
        to their reset values (profiles and state after the 256-cycle clear).
        An AXI4-Lite access in flight to a slice or the scheduler completes with
-       SLVERR. The slave takes no new access while the core domain is in
-       reset. An access to the engine registers reads ``TIMEBASE`` as 0.
+       SLVERR and read data 0, even if the block had already answered. The
+       slave takes no new access, to any address, while the core domain is in
+       reset.
    * - ``cfg_rst_n`` alone, in traffic
      - Traffic goes on unchanged. The slave drops its handshakes and clears
        ``SCRATCH``. A response still on its way from a slice or the scheduler
