@@ -194,7 +194,9 @@ below p. The decisions run in this order:
 4. Jitter. With amplitude J, a uniform flow takes (u x (J + 1)) >> 16 and a
    triangular one ((u[15:8] + u[7:0]) x (J + 1)) >> 9. Both lie in 0 to J.
 5. A duplicated packet leaves twice, both copies at the same slot, the copy
-   right behind the original.
+   right behind the original. Where the copy reaches the scheduler after the
+   releaser has taken that slot (a late descriptor), it leaves in the next slot
+   that the releaser takes, still ahead of every later packet of its flow.
 
 Two runs with the same seeds, profiles and packet sequence give the same
 decisions, whatever the idle cycles and back-pressure.
@@ -478,7 +480,10 @@ Requests that meet
    * - Descriptor 512 or more slots past the releaser (far)
      - It waits at the scheduler's input, with the port's later descriptors,
        until its slot is less than 512 slots past the releaser, and is counted
-       once. It never leaves early.
+       once. It never leaves early. A descriptor held behind it whose slot the
+       releaser takes meanwhile is late, and is counted as late.
+   * - Descriptor for the releaser's current slot
+     - Late: it joins the next slot that the releaser takes.
    * - Back-pressure at ``tx<p>_tready``
      - Every beat is held. Packets leave late, in order, none is lost. The
        port's buffer and descriptors fill, then ``rx<p>_tready`` falls.
