@@ -1,0 +1,1772 @@
+// Impairment engine testbench
+
+`timescale 1ns/1ps
+
+`define STREAM_PORTS(P) \
+    .rx``P``_tvalid (rx_tvalid[P]), \
+    .rx``P``_tready (rx_tready[P]), \
+    .rx``P``_tdata  (rx_tdata[P]), \
+    .rx``P``_tkeep  (rx_tkeep[P]), \
+    .rx``P``_tlast  (rx_tlast[P]), \
+    .rx``P``_tid    (rx_tid[P]), \
+    .tx``P``_tvalid (tx_tvalid[P]), \
+    .tx``P``_tready (tx_tready[P]), \
+    .tx``P``_tdata  (tx_tdata[P]), \
+    .tx``P``_tkeep  (tx_tkeep[P]), \
+    .tx``P``_tlast  (tx_tlast[P]), \
+    .tx``P``_tid    (tx_tid[P]),
+
+module impairment_engine_tb;
+  import nie_reference_pkg::*;
+  import nie_bench_pkg::*;
+
+  // The documents bound the issue slot only from below. A descriptor is taken to issue within
+  // 32 cycles of its last beat while its port holds credits, and a slot is exact only beyond that.
+  localparam int ISSUE_MAX_CYCLES = 32;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int AXI_TIMEOUT = 4000;
+  localparam int CFG_RESET_CYCLES = 16;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int DECERR = 3;
+  localparam int ABORTED = -1;
+  localparam longint LONG_AGO = -64'sd1000000;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] SEED0 = 12'h008;
+  localparam logic [11:0] REORDER_DELAY = 12'h014;
+  localparam logic [11:0] PROFILE_INDEX = 12'h020;
+  localparam logic [11:0] PROFILE_DATA0 = 12'h024;
+  localparam logic [11:0] PROFILE_CMD = 12'h034;
+  localparam logic [11:0] RX_PACKETS = 12'h040;
+  localparam logic [11:0] TX_PACKETS = 12'h044;
+  localparam logic [11:0] LOST_PACKETS = 12'h048;
+  localparam logic [11:0] DUPLICATED_PACKETS = 12'h04C;
+  localparam logic [11:0] REORDERED_PACKETS = 12'h050;
+  localparam logic [11:0] SATURATED_PACKETS = 12'h054;
+  localparam logic [11:0] OVERSIZE_PACKETS = 12'h058;
+  localparam logic [11:0] FREE_CELLS = 12'h05C;
+  localparam logic [11:0] FREE_DESCRIPTORS = 12'h060;
+  localparam logic [15:0] SCHEDULER = 16'h5000;
+  localparam logic [11:0] LATE_DESCRIPTORS = 12'h000;
+  localparam logic [11:0] FAR_DESCRIPTORS = 12'h004;
+  localparam logic [11:0] SCHEDULER_FREE = 12'h008;
+  localparam logic [11:0] RELEASE_SLOT = 12'h00C;
+
+  // Clock, controls and resets
+  logic clk = 0;
+  logic cfg_phase = 0;
+  logic rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [11:0] scan_in = '0;
+  wire  [11:0] scan_out;
+
+  // Streams
+  logic         rx_tvalid[4] = '{default: 0};
+  wire          rx_tready[4];
+  logic [127:0] rx_tdata[4] = '{default: '0};
+  logic [15:0]  rx_tkeep[4] = '{default: '0};
+  logic         rx_tlast[4] = '{default: 0};
+  logic [7:0]   rx_tid[4] = '{default: '0};
+  wire          tx_tvalid[4];
+  logic         tx_tready[4] = '{default: 0};
+  wire  [127:0] tx_tdata[4];
+  wire  [15:0]  tx_tkeep[4];
+  wire          tx_tlast[4];
+  wire  [7:0]   tx_tid[4];
+
+  // AXI4-Lite
+  logic [15:0] s_axil_awaddr = '0;
+  logic [2:0]  s_axil_awprot = '0;
+  logic        s_axil_awvalid = 0;
+  wire         s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 0;
+  wire         s_axil_wready;
+  wire  [1:0]  s_axil_bresp;
+  wire         s_axil_bvalid;
+  logic        s_axil_bready = 0;
+  logic [15:0] s_axil_araddr = '0;
+  logic [2:0]  s_axil_arprot = '0;
+  logic        s_axil_arvalid = 0;
+  wire         s_axil_arready;
+  wire  [31:0] s_axil_rdata;
+  wire  [1:0]  s_axil_rresp;
+  wire         s_axil_rvalid;
+  logic        s_axil_rready = 0;
+
+  impairment_engine dut (
+    .clk            (clk),
+    .cfg_phase      (cfg_phase),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    `STREAM_PORTS(0)
+    `STREAM_PORTS(1)
+    `STREAM_PORTS(2)
+    `STREAM_PORTS(3)
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  // Bench state
+  string  test_name = "workload";
+  real    period_ns = 0.909;
+  longint cycle_count = 0;
+  longint edge_index = -1;
+  longint watchdog_cycles = 200000;
+
+  nie_port_model model[4];
+  nie_axi_request write_requests[$];
+  nie_axi_request read_requests[$];
+  nie_packet     port_packets[4][$];
+  nie_packet     rx_queue[4][$];
+  nie_packet     rx_current[4];
+  nie_packet     flow_open[4][256][$];
+  int            rx_beat[4] = '{default: 0};
+  int            rx_gap_left[4] = '{default: -1};
+  int            rx_bubble_percent[4] = '{default: 0};
+  bit            issue_bound[4] = '{default: 1};
+  int unsigned   rx_count[4] = '{default: 0};
+  int unsigned   rx_count_history[4][64];
+  longint        rx_beats_moved[4] = '{default: 0};
+  longint        rx_stall_cycles[4] = '{default: 0};
+  logic [31:0]   bench_random[4] = '{32'h0BAD_5EED, 32'h1357_9BDF, 32'h2468_ACE0, 32'h3C3C_A5A5};
+  logic [31:0]   traffic_random = 32'h7A11_C0DE;
+
+  // Configuration shadow
+  logic [127:0] profile_current[4][256];
+  logic [127:0] profile_new[4][256];
+  bit           profile_pending[4][256];
+  logic [7:0]   index_shadow[4] = '{default: '0};
+  logic [31:0]  data_shadow[4][4];
+  logic [8:0]   reorder_current[4] = '{default: '0};
+  logic [8:0]   reorder_new[4] = '{default: '0};
+  bit           reorder_pending[4] = '{default: 0};
+  bit           seed_window[4][3];
+  int           seed_window_count[4][3];
+  logic [31:0]  seed_load_value[4][3];
+  int           seed_load_serial[4][3];
+  int           seed_load_applied[4][3];
+
+  // Egress state
+  int           tx_mode[4] = '{default: 0};
+  int           tx_ready_percent[4] = '{default: 100};
+  logic [127:0] egress_data[4][$];
+  logic [15:0]  egress_keep[4][$];
+  longint       egress_first[4] = '{default: 0};
+  logic [7:0]   egress_tid[4] = '{default: '0};
+  bit           hold_valid[4] = '{default: 0};
+  logic [127:0] hold_data[4];
+  logic [15:0]  hold_keep[4];
+  logic         hold_last[4];
+  logic [7:0]   hold_tid[4];
+  longint       previous_end[4] = '{default: LONG_AGO};
+  longint       tready_low_at[4] = '{default: LONG_AGO};
+  nie_packet    previous_packet[4];
+  nie_packet    expect_copy[4];
+  longint       tx_beats_moved[4] = '{default: 0};
+  int unsigned  tx_count[4] = '{default: 0};
+  int           max_latency = -1000;
+  int           latency_samples = 0;
+  int           exact_packets = 0;
+  int           two_profile_packets = 0;
+  bit           hold_bready = 0;
+  bit           hold_rready = 0;
+  int           reset_on_handshake = 0;
+  int           reset_hold_cycles = 8;
+  bit           core_reset_seen = 0;
+  int           core_reset_edges = 0;
+
+  // Report a mismatch
+  function automatic void fail(string message);
+    nie_report::error(edge_index - 4, message);
+  endfunction
+
+  function automatic int port_percent(int p);
+    bench_random[p] = xorshift(bench_random[p]);
+    return int'(bench_random[p] % 100);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    traffic_random = xorshift(traffic_random);
+    return low + int'(traffic_random % (high - low + 1));
+  endfunction
+
+  function automatic logic [15:0] expected_keep(int length);
+    int rest;
+    rest = length % 16;
+    if (rest == 0 && length != 0) return 16'hFFFF;
+    return 16'((32'd1 << rest) - 1);
+  endfunction
+
+  // Generate the clock from the period plusarg
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  // Count edges and toggle the configuration clock enable
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    edge_index <= rst_n ? edge_index + 1 : -1;
+    cfg_phase <= ~cfg_phase;
+    s_axil_bready <= !hold_bready;
+    s_axil_rready <= !hold_rready;
+  end
+
+  // Stop a run that hangs
+  always @(posedge clk) begin
+    if (cycle_count >= watchdog_cycles) begin
+      $display("ERROR %s: watchdog expired after %0d cycles", test_name, cycle_count);
+      $display("BENCH FAIL");
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // Flush the scoreboard and the model on a core reset
+  function automatic void flush_all();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < port_packets[p].size(); i++) begin
+        if (port_packets[p][i].copies_seen < port_packets[p][i].copies_high() ||
+            !port_packets[p][i].decided)
+          port_packets[p][i].flushed = 1;
+      end
+      for (int i = 0; i < rx_queue[p].size(); i++) rx_queue[p][i].flushed = 1;
+      rx_queue[p].delete();
+      for (int f = 0; f < 256; f++) begin
+        flow_open[p][f].delete();
+        profile_current[p][f] = '0;
+        profile_pending[p][f] = 0;
+      end
+      model[p].reset();
+      index_shadow[p] = 0;
+      reorder_current[p] = 0;
+      reorder_pending[p] = 0;
+      for (int i = 0; i < 3; i++) begin
+        seed_window[p][i] = 0;
+        seed_window_count[p][i] = 0;
+        seed_load_applied[p][i] = seed_load_serial[p][i];
+      end
+      for (int k = 0; k < 4; k++) data_shadow[p][k] = 0;
+      egress_data[p].delete();
+      egress_keep[p].delete();
+      hold_valid[p] = 0;
+      previous_end[p] = LONG_AGO;
+      tready_low_at[p] = LONG_AGO;
+      previous_packet[p] = null;
+      expect_copy[p] = null;
+      tx_count[p] = 0;
+      rx_count[p] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!core_reset_seen) flush_all();
+      core_reset_seen = 1;
+      core_reset_edges++;
+      if (core_reset_edges >= 6) begin
+        for (int p = 0; p < 4; p++) begin
+          if (tx_tvalid[p] !== 1'b0) fail($sformatf("tx%0d_tvalid not low in core reset", p));
+          if (rx_tready[p] !== 1'b0) fail($sformatf("rx%0d_tready not low in core reset", p));
+        end
+      end
+    end else begin
+      core_reset_seen = 0;
+      core_reset_edges = 0;
+    end
+  end
+
+  // Decide a packet at its last beat
+  function automatic void decide(int p, nie_packet pkt);
+    draws_t d;
+    int unsigned reorder_low;
+    int unsigned reorder_high;
+    longint issue_low;
+    longint issue_high;
+    fate_t merged;
+    nie_port_model m;
+    m = model[p];
+    m.rx_packets++;
+    rx_count[p]++;
+    pkt.decided = 1;
+    pkt.candidates = 1;
+    if (pkt.oversize()) begin
+      m.oversize_packets++;
+      return;
+    end
+
+    for (int i = 0; i < 3; i++) if (seed_window[p][i]) seed_window_count[p][i]++;
+    d = m.draw();
+    reorder_low = reorder_current[p];
+    reorder_high = reorder_current[p];
+    if (reorder_pending[p]) begin
+      if (reorder_new[p] < reorder_low) reorder_low = reorder_new[p];
+      if (reorder_new[p] > reorder_high) reorder_high = reorder_new[p];
+    end
+    issue_low = slot_of(pkt.last_time + 1);
+    issue_high = pkt.issue_bounded ? slot_of(pkt.last_time + ISSUE_MAX_CYCLES) : NEVER;
+    pkt.candidates = pkt.profiles;
+    for (int c = 0; c < pkt.profiles; c++) begin
+      pkt.fate[c] = m.evaluate(pkt.flow, pkt.profile[c], d, reorder_low, reorder_high);
+      if (!pkt.fate[c].lost) pkt.fate[c] = m.place(pkt.flow, pkt.fate[c], pkt.arrival_slot, issue_low, issue_high);
+    end
+    if (pkt.profiles == 2 && (pkt.fate[0].lost != pkt.fate[1].lost ||
+        pkt.fate[0].state_after != pkt.fate[1].state_after ||
+        pkt.fate[0].reordered != pkt.fate[1].reordered ||
+        pkt.fate[0].saturated != pkt.fate[1].saturated))
+      fail($sformatf("port %0d flow %0d: profile change under traffic the bench cannot follow", p, pkt.flow));
+
+    // Commit the slot range that covers every candidate
+    merged = pkt.fate[0];
+    if (!merged.lost) begin
+      merged.slot_low = pkt.slot_low();
+      merged.slot_high = pkt.slot_high();
+    end
+    m.commit(pkt.flow, merged);
+    if (merged.lost) return;
+    if (pkt.profiles == 1 || pkt.fate[0].duplicated == pkt.fate[1].duplicated) begin
+      if (pkt.fate[0].duplicated) m.duplicated_packets++;
+      pkt.counted = 1;
+    end
+    flow_open[p][pkt.flow].push_back(pkt);
+  endfunction
+
+  // Take one ingress beat
+  function automatic void ingress_beat(int p, longint now);
+    nie_packet pkt;
+    pkt = rx_current[p];
+    rx_beats_moved[p]++;
+    if (rx_beat[p] == 0) begin
+      pkt.started = 1;
+      pkt.first_time = now;
+      pkt.arrival_slot = slot_of(now);
+      // A packet that starts while its profile is rewritten may take either entry
+      pkt.profile[0] = profile_current[p][pkt.flow];
+      pkt.profiles = 1;
+      if (profile_pending[p][pkt.flow] && profile_new[p][pkt.flow] !== profile_current[p][pkt.flow]) begin
+        pkt.profile[1] = profile_new[p][pkt.flow];
+        pkt.profiles = 2;
+      end
+    end
+    if (rx_beat[p] == pkt.beats() - 1) begin
+      pkt.last_time = now;
+      decide(p, pkt);
+      rx_current[p] = null;
+      rx_beat[p] = 0;
+    end else begin
+      rx_beat[p]++;
+    end
+  endfunction
+
+  // Present the next ingress beat
+  task automatic ingress_drive(int p);
+    nie_packet pkt;
+    if (rx_tvalid[p] && !rx_tready[p]) return;
+    if (rx_current[p] == null) begin
+      if (rx_queue[p].size() == 0) begin
+        rx_tvalid[p] <= 0;
+        return;
+      end
+      if (rx_gap_left[p] < 0) rx_gap_left[p] = rx_queue[p][0].gap;
+      if (rx_gap_left[p] > 0) begin
+        rx_gap_left[p]--;
+        rx_tvalid[p] <= 0;
+        return;
+      end
+      rx_current[p] = rx_queue[p].pop_front();
+      rx_beat[p] = 0;
+      rx_gap_left[p] = -1;
+    end else if (rx_bubble_percent[p] > 0 &&
+                 port_percent(p) < rx_bubble_percent[p]) begin
+      rx_tvalid[p] <= 0;
+      return;
+    end
+    pkt = rx_current[p];
+    rx_tvalid[p] <= 1;
+    rx_tdata[p] <= pkt.beat_data(rx_beat[p]);
+    rx_tkeep[p] <= pkt.beat_keep(rx_beat[p]);
+    rx_tlast[p] <= (rx_beat[p] == pkt.beats() - 1);
+    rx_tid[p] <= pkt.flow[7:0];
+  endtask
+
+  // Choose the candidate profile that a duplicate's copy shows
+  function automatic void resolve(nie_packet pkt, bit duplicated);
+    int choice;
+    if (pkt.chosen >= 0 || pkt.candidates < 2) return;
+    if (pkt.fate[0].duplicated == pkt.fate[1].duplicated) return;
+    choice = (pkt.fate[0].duplicated == duplicated) ? 0 : 1;
+    pkt.chosen = choice;
+    if (!pkt.counted) begin
+      if (pkt.fate[choice].duplicated) model[pkt.port].duplicated_packets++;
+      pkt.counted = 1;
+    end
+    if (pkt.egress_time < 4 * pkt.fate[choice].slot_low)
+      fail($sformatf("port %0d seq %0d: left at %0d before slot %0d of the profile it took (mixed profile)",
+                     pkt.port, pkt.seq, pkt.egress_time, pkt.fate[choice].slot_low));
+    if (pkt.uncontended && pkt.fate[choice].slot_high != NEVER &&
+        pkt.egress_time > 4 * pkt.fate[choice].slot_high + LATENCY_LIMIT)
+      fail($sformatf("port %0d seq %0d: left at %0d after slot %0d of the profile it took (mixed profile)",
+                     pkt.port, pkt.seq, pkt.egress_time, pkt.fate[choice].slot_high));
+  endfunction
+
+  function automatic void close_expected_copy(int p);
+    nie_packet c;
+    c = expect_copy[p];
+    expect_copy[p] = null;
+    if (c == null) return;
+    if (c.copies_low() == 2)
+      fail($sformatf("port %0d seq %0d: duplicate copy did not follow the original", p, c.seq));
+    resolve(c, 0);
+  endfunction
+
+  // Check one egress packet against the model
+  function automatic void egress_packet(int p, longint first_time, longint last_time);
+    int beats;
+    int length;
+    int seq;
+    nie_packet pkt;
+    bit uncontended;
+    longint low;
+    longint high;
+    beats = egress_data[p].size();
+    length = 16 * (beats - 1) + $countones(egress_keep[p][beats - 1]);
+    tx_count[p]++;
+
+    for (int b = 0; b < beats - 1; b++)
+      if (egress_keep[p][b] !== 16'hFFFF)
+        fail($sformatf("port %0d: tkeep %h on beat %0d before the last", p, egress_keep[p][b], b));
+    if (egress_keep[p][beats - 1] !== expected_keep(length))
+      fail($sformatf("port %0d: last tkeep %h not contiguous", p, egress_keep[p][beats - 1]));
+
+    pkt = null;
+    if (length >= 4) begin
+      seq = {egress_data[p][0][15:8], egress_data[p][0][7:0]};
+      if (egress_data[p][0][23:16] != p) begin
+        fail($sformatf("port %0d: packet carries port byte %0d", p, egress_data[p][0][23:16]));
+        return;
+      end
+      if (seq >= port_packets[p].size()) begin
+        fail($sformatf("port %0d: unknown packet seq %0d", p, seq));
+        return;
+      end
+      pkt = port_packets[p][seq];
+    end else begin
+      for (int i = 0; i < flow_open[p][egress_tid[p]].size(); i++) begin
+        nie_packet c;
+        c = flow_open[p][egress_tid[p]][i];
+        if (c.length == length && c.copies_seen < c.copies_high()) begin
+          pkt = c;
+          break;
+        end
+      end
+      if (expect_copy[p] != null && expect_copy[p].length == length && expect_copy[p].flow == egress_tid[p])
+        pkt = expect_copy[p];
+      if (pkt == null) begin
+        fail($sformatf("port %0d: unexpected %0d-byte packet of flow %0d", p, length, egress_tid[p]));
+        return;
+      end
+    end
+
+    if (pkt.flushed) begin
+      fail($sformatf("port %0d seq %0d: packet from before the core reset left", p, pkt.seq));
+      return;
+    end
+    if (!pkt.decided) begin
+      fail($sformatf("port %0d seq %0d: left before its last beat arrived", p, pkt.seq));
+      return;
+    end
+    if (pkt.flow != egress_tid[p]) fail($sformatf("port %0d seq %0d: tid %0d, flow %0d", p, pkt.seq, egress_tid[p], pkt.flow));
+    if (pkt.length != length) begin
+      fail($sformatf("port %0d seq %0d: length %0d, sent %0d", p, pkt.seq, length, pkt.length));
+      return;
+    end
+    for (int b = 0; b < beats; b++) begin
+      logic [127:0] expected;
+      expected = pkt.beat_data(b);
+      for (int i = 0; i < 16; i++)
+        if (egress_keep[p][b][i] && egress_data[p][b][8*i +: 8] !== expected[8*i +: 8]) begin
+          fail($sformatf("port %0d seq %0d: byte %0d is %h, sent %h", p, pkt.seq, 16 * b + i,
+                         egress_data[p][b][8*i +: 8], expected[8*i +: 8]));
+          break;
+        end
+    end
+
+    // A packet is released without contention when the port's previous packet had left and
+    // tx_tready stayed high from the earliest start of its slot
+    uncontended = previous_end[p] < 4 * pkt.slot_low() && tready_low_at[p] < 4 * pkt.slot_low();
+
+    // Second copy of a duplicate
+    if (expect_copy[p] != null) begin
+      if (expect_copy[p] == pkt) begin
+        expect_copy[p] = null;
+        pkt.copies_seen++;
+        if (first_time < 4 * pkt.slot_low())
+          fail($sformatf("port %0d seq %0d: copy left at %0d before slot %0d starts", p, pkt.seq, first_time,
+                         pkt.slot_low()));
+        resolve(pkt, 1);
+        if (pkt.copies_seen > pkt.copies_high())
+          fail($sformatf("port %0d seq %0d: copy the model does not duplicate", p, pkt.seq));
+        previous_end[p] = last_time;
+        previous_packet[p] = pkt;
+        return;
+      end
+      close_expected_copy(p);
+    end
+
+    if (pkt.copies_seen >= pkt.copies_high()) begin
+      fail($sformatf("port %0d seq %0d flow %0d: extra copy (model: %0d copies, lost %0d)", p, pkt.seq,
+                     pkt.flow, pkt.copies_high(), pkt.fate[0].lost));
+      return;
+    end
+
+    // Order within the flow
+    while (flow_open[p][pkt.flow].size() > 0) begin
+      nie_packet head;
+      head = flow_open[p][pkt.flow][0];
+      if (head.copies_seen > 0 || head.flushed) void'(flow_open[p][pkt.flow].pop_front());
+      else break;
+    end
+    for (int i = 0; i < flow_open[p][pkt.flow].size(); i++) begin
+      nie_packet earlier;
+      earlier = flow_open[p][pkt.flow][i];
+      if (earlier.seq >= pkt.seq) break;
+      if (earlier.copies_seen == 0 && !earlier.may_reorder())
+        fail($sformatf("port %0d flow %0d: seq %0d left before seq %0d", p, pkt.flow, pkt.seq, earlier.seq));
+    end
+
+    // Release slot and latency
+    low = pkt.slot_low();
+    high = pkt.slot_high();
+    if (first_time < 4 * low)
+      fail($sformatf("port %0d seq %0d: first beat at %0d before slot %0d starts", p, pkt.seq, first_time, low));
+    if (uncontended && high != NEVER) begin
+      if (first_time > 4 * high + LATENCY_LIMIT)
+        fail($sformatf("port %0d seq %0d: first beat at %0d, slot %0d..%0d, latency over %0d", p, pkt.seq,
+                       first_time, low, high, LATENCY_LIMIT));
+      if (low == high && pkt.candidates == 1) begin
+        latency_samples++;
+        if (first_time - 4 * high > max_latency) max_latency = int'(first_time - 4 * high);
+      end
+    end
+    if (previous_packet[p] != null && previous_packet[p] != pkt && previous_packet[p].slot_low() > high)
+      fail($sformatf("port %0d: seq %0d of slot %0d..%0d left after seq %0d of slot %0d..%0d", p, pkt.seq, low, high,
+                     previous_packet[p].seq, previous_packet[p].slot_low(), previous_packet[p].slot_high()));
+    if (previous_packet[p] != null && previous_packet[p] != pkt && pkt.candidates == 1 &&
+        previous_packet[p].candidates == 1 && low == high &&
+        previous_packet[p].slot_low() == previous_packet[p].slot_high()) begin
+      if (low < previous_packet[p].slot_low())
+        fail($sformatf("port %0d: seq %0d of slot %0d left after seq %0d of slot %0d", p, pkt.seq, low,
+                       previous_packet[p].seq, previous_packet[p].slot_low()));
+      else if (low == previous_packet[p].slot_low() && pkt.seq < previous_packet[p].seq)
+        fail($sformatf("port %0d slot %0d: seq %0d left after seq %0d", p, low, pkt.seq, previous_packet[p].seq));
+    end
+
+    pkt.copies_seen++;
+    pkt.egress_time = first_time;
+    pkt.uncontended = uncontended;
+    if (low == high) exact_packets++;
+    if (pkt.candidates == 2) two_profile_packets++;
+    if (pkt.copies_high() == 2) expect_copy[p] = pkt;
+    if (pkt.candidates == 2 && pkt.fate[0].duplicated == pkt.fate[1].duplicated) begin
+      bit fits;
+      fits = 0;
+      for (int c = 0; c < 2; c++)
+        if (first_time >= 4 * pkt.fate[c].slot_low &&
+            (!uncontended || pkt.fate[c].slot_high == NEVER || first_time <= 4 * pkt.fate[c].slot_high + LATENCY_LIMIT))
+          fits = 1;
+      if (!fits) fail($sformatf("port %0d seq %0d: release fits neither the old nor the new profile", p, pkt.seq));
+    end
+    previous_end[p] = last_time;
+    previous_packet[p] = pkt;
+  endfunction
+
+  // Per-port drivers and monitors
+  for (genvar gp = 0; gp < 4; gp++) begin : g_port
+
+    always @(posedge clk) begin : ingress
+      longint now;
+      now = edge_index - 4;
+      rx_count_history[gp][cycle_count % 64] = rx_count[gp];
+      for (int i = 0; i < 3; i++) begin
+        if (seed_load_applied[gp][i] != seed_load_serial[gp][i]) begin
+          model[gp].generator[i] = seed_value(seed_load_value[gp][i]);
+          seed_load_applied[gp][i] = seed_load_serial[gp][i];
+        end
+      end
+      if (!rst_n) begin
+        rx_tvalid[gp] <= 0;
+        if (rx_current[gp] != null) rx_current[gp].flushed = 1;
+        rx_current[gp] = null;
+        rx_beat[gp] = 0;
+        rx_gap_left[gp] = -1;
+      end else begin
+        if (rx_tvalid[gp] && rx_tready[gp]) ingress_beat(gp, now);
+        if (rx_tvalid[gp] && !rx_tready[gp]) rx_stall_cycles[gp]++;
+        ingress_drive(gp);
+      end
+    end
+
+    always @(posedge clk) begin : egress
+      longint now;
+      now = edge_index - 4;
+      if (!rst_n) begin
+        egress_data[gp].delete();
+        egress_keep[gp].delete();
+        hold_valid[gp] = 0;
+      end else begin
+        if (hold_valid[gp] && (tx_tvalid[gp] !== 1'b1 || tx_tdata[gp] !== hold_data[gp] ||
+            tx_tkeep[gp] !== hold_keep[gp] || tx_tlast[gp] !== hold_last[gp] || tx_tid[gp] !== hold_tid[gp]))
+          fail($sformatf("port %0d: egress beat changed while tready was low", gp));
+        hold_valid[gp] = tx_tvalid[gp] && !tx_tready[gp];
+        hold_data[gp] = tx_tdata[gp];
+        hold_keep[gp] = tx_tkeep[gp];
+        hold_last[gp] = tx_tlast[gp];
+        hold_tid[gp] = tx_tid[gp];
+        if (!tx_tready[gp]) tready_low_at[gp] = now;
+        if (tx_tvalid[gp] === 1'bx) fail($sformatf("port %0d: tx_tvalid unknown", gp));
+        if (tx_tvalid[gp] && tx_tready[gp]) begin
+          tx_beats_moved[gp]++;
+          if (egress_data[gp].size() == 0) begin
+            egress_first[gp] = now;
+            egress_tid[gp] = tx_tid[gp];
+          end else if (tx_tid[gp] !== egress_tid[gp]) begin
+            fail($sformatf("port %0d: tid changed within a packet", gp));
+          end
+          egress_data[gp].push_back(tx_tdata[gp]);
+          egress_keep[gp].push_back(tx_tkeep[gp]);
+          if (tx_tlast[gp]) begin
+            egress_packet(gp, egress_first[gp], now);
+            egress_data[gp].delete();
+            egress_keep[gp].delete();
+          end else if (egress_data[gp].size() > 1100) begin
+            fail($sformatf("port %0d: egress packet without tlast", gp));
+            egress_data[gp].delete();
+            egress_keep[gp].delete();
+          end
+        end
+      end
+      case (tx_mode[gp])
+        0: tx_tready[gp] <= 1;
+        1: tx_tready[gp] <= port_percent(gp) < tx_ready_percent[gp];
+        default: tx_tready[gp] <= 0;
+      endcase
+    end
+
+  end
+
+  // Wait for a configuration clock edge
+  task automatic cfg_edge();
+    do @(posedge clk); while (!cfg_phase);
+  endtask
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Start a reset chosen by the test in the cycle an address is taken
+  task automatic reset_now();
+    if (reset_on_handshake == 1) begin
+      rst_n <= 0;
+      fork
+        begin
+          clocks(reset_hold_cycles);
+          rst_n <= 1;
+        end
+      join_none
+    end else if (reset_on_handshake == 2) begin
+      cfg_rst_n <= 0;
+      fork
+        begin
+          clocks(reset_hold_cycles);
+          cfg_rst_n <= 1;
+        end
+      join_none
+    end
+    reset_on_handshake = 0;
+  endtask
+
+  // Shadow a write at its address phase and at its response
+  task automatic write_started(logic [15:0] addr, logic [31:0] data);
+    int p;
+    if (addr < 16'h1000 || addr >= 16'h5000) return;
+    p = addr[15:12] - 1;
+    case (addr[11:0])
+      SEED0, SEED0 + 4, SEED0 + 8: seed_window[p][(addr[11:0] - SEED0) / 4] <= 1;
+      REORDER_DELAY: begin
+        reorder_new[p] <= data[8:0];
+        reorder_pending[p] <= 1;
+      end
+      PROFILE_CMD: if (data == 1) begin
+        profile_new[p][index_shadow[p]] <= {data_shadow[p][3], data_shadow[p][2], data_shadow[p][1], data_shadow[p][0]};
+        profile_pending[p][index_shadow[p]] <= 1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic write_done(logic [15:0] addr, logic [31:0] data);
+    int p;
+    int i;
+    if (addr < 16'h1000 || addr >= 16'h5000) return;
+    p = addr[15:12] - 1;
+    case (addr[11:0])
+      SEED0, SEED0 + 4, SEED0 + 8: begin
+        i = (addr[11:0] - SEED0) / 4;
+        seed_window[p][i] <= 0;
+        seed_load_value[p][i] <= data;
+        seed_load_serial[p][i] <= seed_load_serial[p][i] + 1;
+      end
+      REORDER_DELAY: begin
+        reorder_current[p] <= data[8:0];
+        reorder_pending[p] <= 0;
+      end
+      PROFILE_INDEX: index_shadow[p] = data[7:0];
+      PROFILE_DATA0, PROFILE_DATA0 + 4, PROFILE_DATA0 + 8, PROFILE_DATA0 + 12:
+        data_shadow[p][(addr[11:0] - PROFILE_DATA0) / 4] = data;
+      PROFILE_CMD: if (data == 1) begin
+        profile_current[p][index_shadow[p]] <= profile_new[p][index_shadow[p]];
+        profile_pending[p][index_shadow[p]] <= 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Serve queued writes one at a time
+  initial begin : write_engine
+    nie_axi_request req;
+    bit address_done;
+    bit data_done;
+    int waits;
+    forever begin
+      while (write_requests.size() == 0) @(posedge clk);
+      req = write_requests.pop_front();
+
+      // A master in configuration reset drives nothing
+      while (!cfg_rst_n) @(posedge clk);
+      cfg_edge();
+      s_axil_awaddr <= req.address;
+      s_axil_awvalid <= 1;
+      s_axil_wdata <= req.data;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1;
+      write_started(req.address, req.data);
+      address_done = 0;
+      data_done = 0;
+      waits = 0;
+      req.response = ABORTED;
+      while (!(address_done && data_done)) begin
+        cfg_edge();
+        if (!cfg_rst_n) break;
+        if (!address_done && s_axil_awready) begin
+          address_done = 1;
+          s_axil_awvalid <= 0;
+        end
+        if (!data_done && s_axil_wready) begin
+          data_done = 1;
+          s_axil_wvalid <= 0;
+        end
+        if (address_done && data_done) reset_now();
+        if (++waits > AXI_TIMEOUT) begin
+          fail($sformatf("write %h: address not taken", req.address));
+          break;
+        end
+      end
+      if (address_done && data_done) begin
+        waits = 0;
+        do begin
+          cfg_edge();
+          if (!cfg_rst_n) break;
+          if (++waits > AXI_TIMEOUT) begin
+            fail($sformatf("write %h: no response", req.address));
+            break;
+          end
+        end while (!(s_axil_bvalid && s_axil_bready));
+        if (cfg_rst_n && s_axil_bvalid && s_axil_bready) req.response = s_axil_bresp;
+      end else begin
+        s_axil_awvalid <= 0;
+        s_axil_wvalid <= 0;
+      end
+      if (req.response == OKAY) write_done(req.address, req.data);
+      req.done = 1;
+    end
+  end
+
+  // Serve queued reads one at a time
+  initial begin : read_engine
+    nie_axi_request req;
+    int waits;
+    bit taken;
+    forever begin
+      while (read_requests.size() == 0) @(posedge clk);
+      req = read_requests.pop_front();
+      while (!cfg_rst_n) @(posedge clk);
+      cfg_edge();
+      s_axil_araddr <= req.address;
+      s_axil_arvalid <= 1;
+      waits = 0;
+      taken = 0;
+      req.response = ABORTED;
+      req.data = 'x;
+      do begin
+        cfg_edge();
+        if (!cfg_rst_n) break;
+        if (++waits > AXI_TIMEOUT) begin
+          fail($sformatf("read %h: address not taken", req.address));
+          break;
+        end
+        taken = s_axil_arready;
+      end while (!taken);
+      req.taken_cycle = cycle_count;
+      s_axil_arvalid <= 0;
+      if (taken) begin
+        reset_now();
+        waits = 0;
+        do begin
+          cfg_edge();
+          if (!cfg_rst_n) break;
+          if (++waits > AXI_TIMEOUT) begin
+            fail($sformatf("read %h: no response", req.address));
+            break;
+          end
+        end while (!(s_axil_rvalid && s_axil_rready));
+        if (cfg_rst_n && s_axil_rvalid && s_axil_rready) begin
+          req.data = s_axil_rdata;
+          req.response = s_axil_rresp;
+        end
+      end
+      req.done = 1;
+    end
+  end
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output int resp);
+    nie_axi_request req;
+    req = new(addr, data);
+    write_requests.push_back(req);
+    while (!req.done) @(posedge clk);
+    resp = req.response;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output int resp);
+    nie_axi_request req;
+    req = new(addr, 0);
+    read_requests.push_back(req);
+    while (!req.done) @(posedge clk);
+    data = req.data;
+    resp = req.response;
+  endtask
+
+  task automatic write_ok(logic [15:0] addr, logic [31:0] data);
+    int resp;
+    axi_write(addr, data, resp);
+    if (resp != OKAY) fail($sformatf("write %h: response %0d", addr, resp));
+  endtask
+
+  task automatic read_ok(input logic [15:0] addr, output logic [31:0] data);
+    int resp;
+    axi_read(addr, data, resp);
+    if (resp != OKAY) fail($sformatf("read %h: response %0d", addr, resp));
+  endtask
+
+  task automatic expect_read(logic [15:0] addr, logic [31:0] expected, string name, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_ok(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, data, expected));
+  endtask
+
+  function automatic logic [15:0] slice_address(int p, logic [11:0] offset);
+    return 16'h1000 + 16'h1000 * p + offset;
+  endfunction
+
+  function automatic logic [15:0] scheduler_address(int p, logic [11:0] offset);
+    return SCHEDULER + 16'h10 * p + offset;
+  endfunction
+
+  // Write one profile entry
+  task automatic write_profile(int p, int flow, logic [127:0] bits);
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] offset;
+      logic [31:0] word;
+      offset = (k == 0) ? PROFILE_INDEX : (k == 5) ? PROFILE_CMD : PROFILE_DATA0 + 4 * (k - 1);
+      word = (k == 0) ? flow : (k == 5) ? 1 : bits[32*(k-1) +: 32];
+      write_ok(slice_address(p, offset), word);
+    end
+  endtask
+
+  task automatic read_profile(input int p, input int flow, output logic [127:0] bits);
+    logic [31:0] word;
+    write_ok(slice_address(p, PROFILE_INDEX), flow);
+    for (int k = 0; k < 4; k++) write_ok(slice_address(p, PROFILE_DATA0 + 4 * k), 32'hDEAD_0000 + k);
+    write_ok(slice_address(p, PROFILE_CMD), 2);
+    for (int k = 0; k < 4; k++) begin
+      read_ok(slice_address(p, PROFILE_DATA0 + 4 * k), word);
+      bits[32*k +: 32] = word;
+    end
+  endtask
+
+  task automatic write_seed(int p, int i, logic [31:0] value);
+    seed_window_count[p][i] = 0;
+    write_ok(slice_address(p, SEED0 + 4 * i), value);
+  endtask
+
+  // Bring the engine out of reset and enable every port
+  task automatic bring_up();
+    rst_n <= 0;
+    cfg_rst_n <= 0;
+    clocks(10);
+    rst_n <= 1;
+    cfg_rst_n <= 1;
+    clocks(2);
+    wait_ready();
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    for (int p = 0; p < 4; p++) begin
+      int polls;
+      polls = 0;
+      do begin
+        read_ok(slice_address(p, STATUS), status);
+        if (++polls > 200) begin
+          fail($sformatf("slice %0d never ready", p));
+          break;
+        end
+      end while (status[0] !== 1'b1);
+    end
+  endtask
+
+  // Queue a packet at an ingress port
+  function automatic nie_packet send(int p, int flow, int length, int gap = 0);
+    nie_packet pkt;
+    pkt = new(p, flow, port_packets[p].size(), length, gap, issue_bound[p]);
+    port_packets[p].push_back(pkt);
+    rx_queue[p].push_back(pkt);
+    return pkt;
+  endfunction
+
+  function automatic bit ingress_idle();
+    for (int p = 0; p < 4; p++)
+      if (rx_queue[p].size() != 0 || rx_current[p] != null) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ingress(int limit = 100000);
+    int waited;
+    waited = 0;
+    while (!ingress_idle()) begin
+      clocks(16);
+      waited += 16;
+      if (waited > limit) begin
+        for (int p = 0; p < 4; p++)
+          if (rx_queue[p].size() != 0 || rx_current[p] != null)
+            fail($sformatf("port %0d: ingress stuck with %0d packets queued, %0d beats taken, rx_tready %b", p,
+                           rx_queue[p].size(), rx_beats_moved[p], rx_tready[p]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int packets_outstanding();
+    int count;
+    count = 0;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < port_packets[p].size(); i++) begin
+        nie_packet pkt;
+        pkt = port_packets[p][i];
+        if (!pkt.flushed && pkt.decided && pkt.copies_seen < pkt.copies_low()) count++;
+      end
+    return count;
+  endfunction
+
+  function automatic void progress(string message);
+    $display("%s: timebase %0d: %s", test_name, edge_index - 4, message);
+  endfunction
+
+  // Wait until every expected copy has left, then look for extra ones
+  task automatic drain(int limit = 40000);
+    int waited;
+    wait_ingress(limit);
+    progress($sformatf("ingress done, %0d packets still to leave", packets_outstanding()));
+    waited = 0;
+    while (packets_outstanding() != 0) begin
+      clocks(64);
+      waited += 64;
+      if (waited > limit) break;
+    end
+    clocks(200);
+    for (int p = 0; p < 4; p++) close_expected_copy(p);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < port_packets[p].size(); i++) begin
+        nie_packet pkt;
+        pkt = port_packets[p][i];
+        if (!pkt.flushed && pkt.decided && pkt.copies_seen < pkt.copies_low())
+          fail($sformatf("port %0d seq %0d flow %0d (%0d bytes, slot %0d..%0d): %0d of %0d copies left",
+                         p, pkt.seq, pkt.flow, pkt.length, pkt.slot_low(), pkt.slot_high(), pkt.copies_seen,
+                         pkt.copies_low()));
+      end
+  endtask
+
+  // Compare counters and free resources with the model
+  task automatic check_counters(int p);
+    nie_port_model m;
+    m = model[p];
+    expect_read(slice_address(p, RX_PACKETS), m.rx_packets, $sformatf("slice %0d RX_PACKETS", p));
+    expect_read(slice_address(p, TX_PACKETS), tx_count[p], $sformatf("slice %0d TX_PACKETS", p));
+    expect_read(slice_address(p, LOST_PACKETS), m.lost_packets, $sformatf("slice %0d LOST_PACKETS", p));
+    expect_read(slice_address(p, DUPLICATED_PACKETS), m.duplicated_packets, $sformatf("slice %0d DUPLICATED_PACKETS", p));
+    expect_read(slice_address(p, REORDERED_PACKETS), m.reordered_packets, $sformatf("slice %0d REORDERED_PACKETS", p));
+    expect_read(slice_address(p, SATURATED_PACKETS), m.saturated_packets, $sformatf("slice %0d SATURATED_PACKETS", p));
+    expect_read(slice_address(p, OVERSIZE_PACKETS), m.oversize_packets, $sformatf("slice %0d OVERSIZE_PACKETS", p));
+  endtask
+
+  task automatic check_idle_resources();
+    for (int p = 0; p < 4; p++) begin
+      expect_read(slice_address(p, FREE_CELLS), CELLS, $sformatf("slice %0d FREE_CELLS", p));
+      expect_read(slice_address(p, FREE_DESCRIPTORS), DESCRIPTORS, $sformatf("slice %0d FREE_DESCRIPTORS", p));
+      expect_read(scheduler_address(p, SCHEDULER_FREE), DESCRIPTORS, $sformatf("scheduler port %0d FREE_DESCRIPTORS", p));
+      expect_read(scheduler_address(p, LATE_DESCRIPTORS), 0, $sformatf("scheduler port %0d LATE_DESCRIPTORS", p));
+    end
+  endtask
+
+  task automatic check_generators(int p);
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] candidate;
+      bit found;
+      read_ok(slice_address(p, SEED0 + 4 * i), value);
+      candidate = model[p].generator[i];
+      found = 0;
+      for (int j = 0; j <= seed_window_count[p][i]; j++) begin
+        if (candidate == value) found = 1;
+        candidate = xorshift(candidate);
+      end
+      if (!found)
+        fail($sformatf("slice %0d SEED%0d reads %h, model %h (%0d packets in the write window)", p, i, value,
+                       model[p].generator[i], seed_window_count[p][i]));
+      else
+        model[p].generator[i] = value;
+      seed_window_count[p][i] = 0;
+    end
+  endtask
+
+  task automatic finish_checks();
+    drain();
+    progress("checking counters, generators and free resources");
+    for (int p = 0; p < 4; p++) begin
+      check_counters(p);
+      check_generators(p);
+    end
+    check_idle_resources();
+  endtask
+
+  // Sequences shared by several runs
+  function automatic void set_bench_seed(logic [31:0] seed);
+    traffic_random = seed;
+  endfunction
+
+  task automatic fates_setup();
+    for (int p = 0; p < 4; p++) begin
+      write_seed(p, 0, 32'hC0FF_EE00 + p);
+      write_seed(p, 1, 32'h0DDB_A110 ^ (p << 8));
+      write_seed(p, 2, 32'h5EED_0001 + 7 * p);
+      write_ok(slice_address(p, REORDER_DELAY), 12);
+      write_profile(p, 10, make_profile(.delay(20), .good_to_bad(8000), .bad_to_good(16000),
+                                        .loss_good(2000), .loss_bad(40000)));
+      write_profile(p, 11, make_profile(.delay(15), .jitter(10), .duplicate_prob(20000)));
+      write_profile(p, 12, make_profile(.delay(10), .jitter(4), .reorder_prob(20000)));
+      write_profile(p, 13, make_profile(.delay(8), .jitter(30), .triangular(1)));
+      write_profile(p, 14, make_profile(.delay(25), .jitter(6), .duplicate_prob(10000), .reorder_prob(10000),
+                                        .loss_good(5000), .good_to_bad(3000), .bad_to_good(30000),
+                                        .loss_bad(30000)));
+      write_profile(p, 15, make_profile(.delay(12), .jitter(20), .duplicate_prob(32768)));
+    end
+  endtask
+
+  function automatic void fates_traffic(int packets, int extra_gap);
+    int lengths[5] = '{20, 64, 65, 100, 200};
+    for (int n = 0; n < packets; n++)
+      for (int p = 0; p < 4; p++) begin
+        int flow;
+        int length;
+        int gap;
+        flow = random_range(10, 14);
+        length = lengths[random_range(0, 4)];
+        gap = random_range(4, 12) + extra_gap;
+        void'(send(p, flow, length, gap));
+      end
+  endfunction
+
+  function automatic void burst_traffic(int packets);
+    for (int p = 0; p < 4; p++) begin
+      issue_bound[p] = 0;
+      for (int n = 0; n < packets; n++) void'(send(p, 15, 64, (n == 0) ? 40 : 0));
+      issue_bound[p] = 1;
+    end
+  endfunction
+
+  // Fill port p's descriptors with duplicates while its egress is held, then release it
+  task automatic duplicate_exhaustion(int p, int flow, int packets);
+    logic [31:0] free;
+    int quiet;
+    write_profile(p, flow, make_profile(.delay(0), .duplicate_prob(65535)));
+    tx_mode[p] = 2;
+    issue_bound[p] = 0;
+    for (int n = 0; n < packets; n++) void'(send(p, flow, 64));
+    issue_bound[p] = 1;
+    quiet = 0;
+    while (quiet < 150) begin
+      longint beats_before;
+      beats_before = rx_beats_moved[p];
+      clocks(10);
+      quiet = (rx_beats_moved[p] == beats_before) ? quiet + 10 : 0;
+    end
+    $display("port %0d: ingress stopped after %0d of %0d duplicated packets", p,
+             packets - rx_queue[p].size() - (rx_current[p] != null), packets);
+    read_ok(slice_address(p, FREE_DESCRIPTORS), free);
+    if (free > 1) fail($sformatf("slice %0d: ingress stopped with %0d descriptor credits", p, free));
+    if (rx_queue[p].size() == 0) fail($sformatf("port %0d: %0d duplicated packets never filled the descriptors", p, packets));
+    tx_mode[p] = 0;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int lengths[9] = '{64, 65, 97, 129, 1500, 64, 65, 97, 129};
+    longint rx_start[4];
+    longint tx_start[4];
+    real lowest;
+    real gbps;
+    int window;
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      write_seed(p, 2, 32'h1111_0000 + p);
+      for (int f = 0; f < 4; f++) write_profile(p, f, make_profile(.delay(40), .jitter(1), .triangular(f[0])));
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      int flow;
+      flow = 0;
+      for (int n = 0; n < 60; n++) void'(send(p, (flow++) % 4, 65));
+      for (int n = 0; n < 60; n++) void'(send(p, (flow++) % 4, 64));
+      for (int g = 0; g < 8; g++)
+        for (int k = 0; k < 9; k++) void'(send(p, (flow++) % 4, lengths[(k + p) % 9]));
+      for (int n = 0; n < 80; n++) void'(send(p, (flow++) % 4, 65));
+      for (int n = 0; n < 80; n++) void'(send(p, (flow++) % 4, 64));
+      for (int g = 0; g < 6; g++)
+        for (int k = 0; k < 9; k++) void'(send(p, (flow++) % 4, lengths[(k + 2 * p) % 9]));
+      for (int n = 0; n < 8; n++) void'(send(p, n % 4, (n % 2) ? 64 : 129, 90));
+    end
+
+    window = 2400;
+    while (rx_beats_moved[0] == 0) clocks(1);
+    clocks(500);
+    progress($sformatf("measuring a window of %0d cycles", window));
+    for (int p = 0; p < 4; p++) begin
+      rx_start[p] = rx_beats_moved[p];
+      tx_start[p] = tx_beats_moved[p];
+    end
+    clocks(window);
+    lowest = 1.0;
+    for (int p = 0; p < 4; p++) begin
+      real rx_rate;
+      real tx_rate;
+      rx_rate = real'(rx_beats_moved[p] - rx_start[p]) / window;
+      tx_rate = real'(tx_beats_moved[p] - tx_start[p]) / window;
+      $display("port %0d: %0d ingress and %0d egress beats in %0d cycles", p, rx_beats_moved[p] - rx_start[p],
+               tx_beats_moved[p] - tx_start[p], window);
+      if (rx_rate < lowest) lowest = rx_rate;
+      if (tx_rate < lowest) lowest = tx_rate;
+    end
+    gbps = lowest * 128.0 * 1.1;
+    finish_checks();
+    if (latency_samples == 0) fail("no packet released without contention");
+    $display("FIGURE port_gbps %0.2f", gbps);
+    $display("FIGURE release_latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", cycle_count);
+    if (gbps < 140.8) fail($sformatf("port rate %0.2f Gb/s under 140.8", gbps));
+  endtask
+
+  task automatic run_fates();
+    watchdog_cycles = 40000;
+    bring_up();
+    fates_setup();
+    set_bench_seed(32'hFA7E_0001);
+    fates_traffic(150, 0);
+    burst_traffic(30);
+    finish_checks();
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    bring_up();
+    fates_setup();
+    for (int p = 0; p < 4; p++) begin
+      issue_bound[p] = 0;
+      rx_bubble_percent[p] = 20;
+      tx_mode[p] = 1;
+      tx_ready_percent[p] = 60;
+    end
+    set_bench_seed(32'hFA7E_0001);
+    fates_traffic(150, 9);
+    burst_traffic(30);
+    clocks(300);
+    progress("holding bready and rready low");
+    hold_bready = 1;
+    hold_rready = 1;
+    fork
+      read_ok(slice_address(1, RX_PACKETS), value);
+      begin
+        clocks(60);
+        hold_rready = 0;
+      end
+    join
+    fork
+      write_ok(16'h0004, 32'h5A5A_0001);
+      begin
+        clocks(60);
+        hold_bready = 0;
+      end
+    join
+    expect_read(16'h0004, 32'h5A5A_0001, "SCRATCH");
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      rx_bubble_percent[p] = 0;
+      tx_mode[p] = 0;
+    end
+    duplicate_exhaustion(0, 20, 400);
+    finish_checks();
+  endtask
+
+  task automatic run_zero_profile();
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 12; n++) void'(send(p, random_range(0, 255), 64));
+      for (int n = 0; n < 3; n++) void'(send(p, random_range(0, 255), 1518));
+      for (int n = 0; n < 8; n++) void'(send(p, random_range(0, 255), 64, 60));
+      for (int n = 0; n < 3; n++) void'(send(p, random_range(0, 255), 1518, 150));
+      for (int n = 0; n < 6; n++) begin
+        int flow;
+        flow = random_range(0, 255);
+        void'(send(p, flow, (n % 2) ? 1518 : 64, random_range(0, 30)));
+      end
+    end
+    finish_checks();
+    for (int p = 0; p < 4; p++)
+      expect_read(scheduler_address(p, LATE_DESCRIPTORS), 0, $sformatf("scheduler port %0d LATE_DESCRIPTORS", p));
+  endtask
+
+  task automatic run_far();
+    nie_packet first;
+    nie_packet late;
+    nie_packet lone;
+    logic [31:0] far_count;
+    watchdog_cycles = 40000;
+    bring_up();
+    write_profile(0, 1, make_profile(.delay(300), .jitter(300)));
+    write_profile(1, 2, make_profile(.delay(400)));
+    write_profile(2, 3, make_profile(.delay(300)));
+    write_profile(3, 5, make_profile(.delay(400)));
+    write_profile(3, 6, make_profile(.delay(500)));
+    write_profile(3, 7, make_profile(.delay(20)));
+
+    for (int n = 0; n < 150; n++) void'(send(0, 1, 64));
+    for (int n = 0; n < 120; n++) void'(send(1, 2, 65));
+    for (int n = 0; n < 400; n++) void'(send(2, (n % 2) ? 4 : 3, 64));
+    first = send(3, 5, 64);
+    while (!first.decided) clocks(1);
+    clocks(8);
+    write_profile(3, 5, make_profile(.delay(10)));
+    for (int n = 0; n < 300; n++) void'(send(3, 5, 64));
+    wait_ingress();
+    for (int p = 0; p < 3; p++)
+      if (rx_stall_cycles[p] != 0) fail($sformatf("port %0d: ingress stalled %0d cycles", p, rx_stall_cycles[p]));
+
+    while (edge_index - 4 < 4 * (first.arrival_slot + 600)) clocks(4);
+    progress("sending a packet 700 slots past the releaser");
+    late = send(3, 6, 64);
+    while (edge_index - 4 < 4 * (first.arrival_slot + 700)) clocks(4);
+    read_ok(scheduler_address(3, FAR_DESCRIPTORS), far_count);
+    if (far_count == 0) fail("scheduler port 3: descriptor 700 slots past the releaser not counted as far");
+    while (edge_index - 4 < 4 * (first.arrival_slot + 715)) clocks(4);
+    lone = send(3, 7, 64);
+    drain(20000);
+    if (lone.egress_time - 4 * lone.slot_high() > LATENCY_LIMIT)
+      fail($sformatf("lone packet after the burst: latency %0d", lone.egress_time - 4 * lone.slot_high()));
+    $display("far packet slot %0d left at %0d, lone packet slot %0d latency %0d", late.slot_low(), late.egress_time,
+             lone.slot_low(), lone.egress_time - 4 * lone.slot_low());
+    for (int p = 0; p < 4; p++) check_counters(p);
+    check_idle_resources();
+    if (model[0].saturated_packets == 0) fail("no offset reached the saturation");
+  endtask
+
+  // Keep every port busy in the background
+  task automatic core_traffic(int packets);
+    for (int p = 0; p < 4; p++) begin
+      write_profile(p, 30, make_profile(.delay(10), .jitter(5), .duplicate_prob(5000), .loss_good(3000)));
+      for (int n = 0; n < packets; n++) begin
+        int length;
+        length = random_range(16, 200);
+        void'(send(p, 30, length, random_range(0, 6)));
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    int resp;
+    longint released;
+    watchdog_cycles = 60000;
+    bring_up();
+    set_bench_seed(32'hC0E5_0001);
+    for (int target = 0; target < 10; target++) begin
+      logic [15:0] addr;
+      int partition;
+      partition = target / 2;
+      addr = (partition < 4) ? slice_address(partition, REORDER_DELAY) : scheduler_address(0, SCHEDULER_FREE);
+      $display("core reset %0d: %s in flight to %s", target, (target % 2) ? "write" : "read",
+               (partition < 4) ? $sformatf("slice %0d", partition) : "the scheduler");
+      core_traffic(30);
+      clocks(150);
+      reset_hold_cycles = 12;
+      reset_on_handshake = 1;
+      if (target % 2 == 0) axi_read(addr, value, resp);
+      else axi_write(addr, 32'h55, resp);
+      if (resp != SLVERR)
+        fail($sformatf("%s %h in flight at core reset: response %0d, not SLVERR", (target % 2) ? "write" : "read",
+                       addr, resp));
+      if (target < 2 && rst_n === 1'b0) begin
+        nie_axi_request req;
+        req = new(16'h0008, 0);
+        read_requests.push_back(req);
+        while (rst_n !== 1'b1) clocks(1);
+        released = cycle_count;
+        while (!req.done) clocks(1);
+        if (req.response != OKAY || req.taken_cycle < released || req.data > edge_index - 4)
+          fail($sformatf("TIMEBASE_LO read during core reset: taken at cycle %0d, reset released at %0d, data %0d",
+                         req.taken_cycle, released, req.data));
+      end
+      while (rst_n !== 1'b1) clocks(1);
+      axi_read(slice_address(partition % 4, SEED0), value, resp);
+      if (resp != OKAY || value !== SEED0_RESET)
+        fail($sformatf("first read after core reset: response %0d data %h", resp, value));
+      for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
+    end
+    core_traffic(40);
+    finish_checks();
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    logic [127:0] old_bits;
+    logic [127:0] new_bits;
+    logic [127:0] read_bits;
+    int kept_old;
+    int took_new;
+    int resp;
+    watchdog_cycles = 60000;
+    kept_old = 0;
+    took_new = 0;
+    bring_up();
+    fates_setup();
+    set_bench_seed(32'hCF60_0001);
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, REORDER_DELAY), 12);
+    fates_traffic(100, 4);
+
+    for (int target = 0; target < 10; target++) begin
+      int partition;
+      partition = target / 2;
+      write_ok(16'h0004, 32'hCAFE_0000 + target);
+      if (partition < 4) write_ok(slice_address(partition, PROFILE_INDEX), 8'h11 + partition);
+      reset_hold_cycles = CFG_RESET_CYCLES;
+      reset_on_handshake = 2;
+      if (target % 2 == 0) begin
+        if (partition < 4) axi_read(slice_address(partition, PROFILE_INDEX), value, resp);
+        else axi_read(scheduler_address(0, SCHEDULER_FREE), value, resp);
+      end else begin
+        if (partition < 4) axi_write(slice_address(partition, PROFILE_INDEX), 8'h22 + partition, resp);
+        else axi_write(scheduler_address(0, LATE_DESCRIPTORS), 32'h1, resp);
+      end
+      if (resp != ABORTED) fail($sformatf("access in flight at cfg reset completed with response %0d", resp));
+      while (cfg_rst_n !== 1'b1) clocks(1);
+      if (partition < 4) begin
+        axi_read(slice_address(partition, REORDER_DELAY), value, resp);
+        if (resp != OKAY || value[8:0] !== 9'd12)
+          fail($sformatf("first read after cfg reset: response %0d data %h, expected 12", resp, value));
+        read_ok(slice_address(partition, PROFILE_INDEX), value);
+        if (value[7:0] !== 8'h11 + partition && !(target % 2 == 1 && value[7:0] === 8'h22 + partition))
+          fail($sformatf("slice %0d PROFILE_INDEX %h after cfg reset", partition, value));
+        index_shadow[partition] = value[7:0];
+      end else begin
+        axi_read(scheduler_address(1, LATE_DESCRIPTORS), value, resp);
+        if (resp != OKAY || value !== 0)
+          fail($sformatf("first read after cfg reset: response %0d data %h, expected 0", resp, value));
+      end
+      expect_read(16'h0004, 0, "SCRATCH after cfg reset");
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      int p;
+      int flow;
+      p = k % 4;
+      flow = 100 + k;
+      old_bits = {32'h0A0B_0C00 + k, 32'h1111_2222, 32'h3333_4444, 32'h5555_6666};
+      new_bits = {32'hF0E0_D000 + k, 32'h9999_8888, 32'h7777_6666, 32'h5555_4444 + k};
+      write_profile(p, flow, old_bits);
+      write_ok(slice_address(p, PROFILE_INDEX), flow);
+      for (int w = 0; w < 4; w++) write_ok(slice_address(p, PROFILE_DATA0 + 4 * w), new_bits[32*w +: 32]);
+      fork
+        begin
+          clocks(6);
+          axi_write(slice_address(p, PROFILE_CMD), 1, resp);
+        end
+        begin
+          clocks(k);
+          #(0.1 + 0.05 * (k % 4));
+          cfg_rst_n = 0;
+          clocks(CFG_RESET_CYCLES);
+          cfg_rst_n <= 1;
+        end
+      join
+      while (cfg_rst_n !== 1'b1) clocks(1);
+      clocks(2);
+      read_profile(p, flow, read_bits);
+      if (resp == OKAY && read_bits !== new_bits)
+        fail($sformatf("slice %0d flow %0d: profile write completed before cfg reset but reads %h", p, flow, read_bits));
+      if (read_bits === old_bits) kept_old++;
+      else if (read_bits === new_bits) took_new++;
+      else fail($sformatf("slice %0d flow %0d profile %h after cfg reset: neither old nor new", p, flow, read_bits));
+      profile_current[p][flow] = read_bits;
+      profile_pending[p][flow] = 0;
+    end
+    $display("profile writes cut by cfg_rst_n: %0d kept the old entry, %0d took the new one", kept_old, took_new);
+    finish_checks();
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
+    int unsigned last_read[4] = '{default: 0};
+    nie_packet long_packet;
+    logic [127:0] bits;
+    int resp;
+    longint timebase_at_request;
+    logic [15:0] unlisted[8] = '{16'h0010, 16'h0FFC, 16'h1018, 16'h1038, 16'h2064, 16'h4FFC, 16'h5040, 16'h5FFC};
+    logic [15:0] unmapped[3] = '{16'h6000, 16'h8000, 16'hFFFC};
+    watchdog_cycles = 60000;
+    rst_n <= 0;
+    cfg_rst_n <= 0;
+    clocks(10);
+    rst_n <= 1;
+    cfg_rst_n <= 1;
+    clocks(2);
+    wait_ready();
+
+    // Reset values
+    progress("reading reset values");
+    for (int p = 0; p < 4; p++)
+      if (rx_tready[p] !== 1'b0) fail($sformatf("rx%0d_tready high with CTRL.ENABLE at its reset value", p));
+    expect_read(16'h0000, 32'h4E49_4501, "ENGINE_ID");
+    expect_read(16'h0004, 0, "SCRATCH");
+    expect_read(16'h000C, 0, "TIMEBASE_HI");
+    for (int p = 0; p < 4; p++) begin
+      expect_read(slice_address(p, CTRL), 0, "CTRL");
+      expect_read(slice_address(p, STATUS), 1, "STATUS", 32'h1);
+      expect_read(slice_address(p, SEED0), SEED0_RESET, "SEED0");
+      expect_read(slice_address(p, SEED0 + 4), SEED1_RESET, "SEED1");
+      expect_read(slice_address(p, SEED0 + 8), SEED2_RESET, "SEED2");
+      expect_read(slice_address(p, REORDER_DELAY), 0, "REORDER_DELAY");
+      expect_read(slice_address(p, PROFILE_INDEX), 0, "PROFILE_INDEX");
+      for (int k = 0; k < 4; k++) expect_read(slice_address(p, PROFILE_DATA0 + 4 * k), 0, "PROFILE_DATA");
+      expect_read(slice_address(p, PROFILE_CMD), 0, "PROFILE_CMD");
+      for (int offset = RX_PACKETS; offset <= OVERSIZE_PACKETS; offset += 4)
+        expect_read(slice_address(p, offset), 0, $sformatf("slice counter %h", offset));
+      expect_read(slice_address(p, FREE_CELLS), CELLS, "FREE_CELLS");
+      expect_read(slice_address(p, FREE_DESCRIPTORS), DESCRIPTORS, "FREE_DESCRIPTORS");
+      expect_read(scheduler_address(p, LATE_DESCRIPTORS), 0, "LATE_DESCRIPTORS");
+      expect_read(scheduler_address(p, FAR_DESCRIPTORS), 0, "FAR_DESCRIPTORS");
+      expect_read(scheduler_address(p, SCHEDULER_FREE), DESCRIPTORS, "scheduler FREE_DESCRIPTORS");
+    end
+
+    // Timebase against the bench's count
+    timebase_at_request = edge_index - 4;
+    read_ok(16'h0008, value);
+    if (value < timebase_at_request || value > edge_index - 4)
+      fail($sformatf("TIMEBASE_LO %0d outside %0d..%0d", value, timebase_at_request, edge_index - 4));
+    expect_read(16'h000C, 0, "TIMEBASE_HI");
+    read_ok(scheduler_address(0, RELEASE_SLOT), value);
+    if (value[15:0] > 16'((edge_index - 4) / 4 + 2))
+      fail($sformatf("RELEASE_SLOT %0d ahead of the timebase", value[15:0]));
+
+    // Access types
+    write_ok(16'h0004, 32'hA5C3_3C5A);
+    expect_read(16'h0004, 32'hA5C3_3C5A, "SCRATCH");
+    write_ok(16'h0000, 32'hFFFF_FFFF);
+    expect_read(16'h0000, 32'h4E49_4501, "ENGINE_ID after write");
+    write_ok(16'h000C, 32'hFFFF_FFFF);
+    expect_read(16'h000C, 0, "TIMEBASE_HI after write");
+    for (int p = 0; p < 4; p++) begin
+      write_ok(slice_address(p, REORDER_DELAY), 32'hFFFF_FFFF);
+      expect_read(slice_address(p, REORDER_DELAY), 32'h1FF, "REORDER_DELAY", 32'h1FF);
+      write_ok(slice_address(p, REORDER_DELAY), 32'h0000_0155);
+      expect_read(slice_address(p, REORDER_DELAY), 32'h155, "REORDER_DELAY", 32'h1FF);
+      write_ok(slice_address(p, REORDER_DELAY), 0);
+      write_ok(slice_address(p, PROFILE_INDEX), 32'h0000_01A7);
+      expect_read(slice_address(p, PROFILE_INDEX), 32'hA7, "PROFILE_INDEX", 32'hFF);
+      for (int k = 0; k < 4; k++) begin
+        write_ok(slice_address(p, PROFILE_DATA0 + 4 * k), 32'h1234_0000 + 16'h1111 * k + p);
+        expect_read(slice_address(p, PROFILE_DATA0 + 4 * k), 32'h1234_0000 + 16'h1111 * k + p, "PROFILE_DATA");
+      end
+      write_ok(slice_address(p, PROFILE_CMD), 3);
+      expect_read(slice_address(p, PROFILE_CMD), 0, "PROFILE_CMD");
+      write_seed(p, 0, 0);
+      expect_read(slice_address(p, SEED0), 1, "SEED0 after writing 0");
+      write_seed(p, 1, 32'hDEAD_BEEF);
+      expect_read(slice_address(p, SEED0 + 4), 32'hDEAD_BEEF, "SEED1");
+      write_seed(p, 0, 32'h1357_2468 + p);
+      write_seed(p, 1, 32'h2468_1357 + p);
+      write_ok(slice_address(p, STATUS), 0);
+      expect_read(slice_address(p, STATUS), 1, "STATUS after write", 32'h1);
+      write_ok(slice_address(p, FREE_CELLS), 0);
+      expect_read(slice_address(p, FREE_CELLS), CELLS, "FREE_CELLS after write");
+      write_ok(slice_address(p, RX_PACKETS), 32'h77);
+      expect_read(slice_address(p, RX_PACKETS), 0, "RX_PACKETS after write");
+      write_ok(scheduler_address(p, SCHEDULER_FREE), 0);
+      expect_read(scheduler_address(p, SCHEDULER_FREE), DESCRIPTORS, "scheduler FREE_DESCRIPTORS after write");
+      write_ok(slice_address(p, CTRL), 32'h0000_0001);
+      expect_read(slice_address(p, CTRL), 1, "CTRL", 32'h1);
+    end
+
+    // Offsets that are not listed, and unmapped addresses
+    foreach (unlisted[i]) begin
+      write_ok(unlisted[i], 32'hFFFF_FFFF);
+      expect_read(unlisted[i], 0, "unlisted offset");
+    end
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'h1, resp);
+      if (resp != DECERR) fail($sformatf("write %h: response %0d, not DECERR", unmapped[i], resp));
+      axi_read(unmapped[i], value, resp);
+      if (resp != DECERR) fail($sformatf("read %h: response %0d, not DECERR", unmapped[i], resp));
+    end
+
+    // Profile write A, write B, read B
+    write_profile(2, 77, {32'hAAAA_5555, 32'h0F0F_F0F0, 32'hFFFF_0000, 32'h1234_5678});
+    write_profile(2, 77, {32'h1111_0000, 32'h0000_1111, 32'h8000_0001, 32'h0000_0000});
+    read_profile(2, 77, bits);
+    if (bits !== {32'h1111_0000, 32'h0000_1111, 32'h8000_0001, 32'h0000_0000})
+      fail($sformatf("profile read after write A, write B: %h", bits));
+    write_profile(2, 77, '0);
+
+    // Write and read together
+    write_ok(16'h0004, 32'h0000_0001);
+    fork
+      write_ok(16'h0004, 32'h0BAD_F00D);
+      expect_read(16'h0004, 32'h0BAD_F00D, "SCRATCH read with a write in the same cycle");
+    join
+
+    // Profile, seed and reorder delay writes under traffic
+    progress("writing profiles, seeds and reorder delays under traffic");
+    for (int p = 0; p < 4; p++) begin
+      write_profile(p, 40, make_profile(.delay(30)));
+      write_profile(p, 41, make_profile(.delay(12)));
+      write_profile(p, 42, make_profile(.delay(5), .reorder_prob(65535)));
+    end
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, REORDER_DELAY), 20);
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 220; n++) void'(send(p, 40 + n % 3, 64, 8));
+    clocks(300);
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < 4; p++)
+        write_profile(p, 40, (round % 2 == 0) ? make_profile(.delay(80), .duplicate_prob(65535)) : make_profile(.delay(30)));
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, REORDER_DELAY), 60);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 3; i++) write_seed(p, i, 32'h0F1E_2D3C + 16 * p + i);
+
+    // Counter reads while packets arrive
+    for (int n = 0; n < 16; n++) begin
+      longint requested;
+      int unsigned low;
+      requested = cycle_count;
+      read_ok(slice_address(n % 4, RX_PACKETS), value);
+      low = rx_count_history[n % 4][(requested - 24) % 64];
+      if (value < low || value > rx_count[n % 4])
+        fail($sformatf("slice %0d RX_PACKETS %0d outside %0d..%0d during traffic", n % 4, value, low, rx_count[n % 4]));
+      if (value < last_read[n % 4])
+        fail($sformatf("slice %0d RX_PACKETS went back from %0d to %0d", n % 4, last_read[n % 4], value));
+      last_read[n % 4] = value;
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 3; i++)
+        if (seed_window_count[p][i] != 0) progress($sformatf("%0d packets ended while SEED%0d of slice %0d was written",
+                                                             seed_window_count[p][i], i, p));
+    wait_ingress();
+
+    // Port disabled in the middle of a packet
+    progress("clearing CTRL.ENABLE of port 0 during a packet");
+    long_packet = send(0, 43, 1500);
+    for (int n = 0; n < 4; n++) void'(send(0, 43, 64));
+    while (!long_packet.started) clocks(1);
+    write_ok(slice_address(0, CTRL), 0);
+    for (int n = 0; n < 400 && !long_packet.decided; n++) clocks(1);
+    if (!long_packet.decided) fail("port 0: packet in progress not finished after CTRL.ENABLE was cleared");
+    clocks(200);
+    if (port_packets[0][long_packet.seq + 1].started) fail("port 0 took a new packet while disabled");
+    if (rx_tready[0] !== 1'b0) fail("rx0_tready high while the port is disabled and idle");
+    write_ok(slice_address(0, CTRL), 1);
+    finish_checks();
+  endtask
+
+  task automatic run_limits();
+    watchdog_cycles = 60000;
+    bring_up();
+    write_profile(3, 53, make_profile(.delay(3), .good_to_bad(12000), .bad_to_good(20000), .loss_good(3000),
+                                      .loss_bad(45000)));
+    for (int p = 0; p < 4; p++) issue_bound[p] = 0;
+
+    void'(send(0, 50, 2049 * 16));
+    for (int n = 0; n < 10; n++) void'(send(0, 50, 64));
+    for (int n = 0; n < 3; n++) void'(send(0, 51, 200));
+
+    void'(send(1, 51, 0, 4));
+    void'(send(1, 51, 1, 4));
+    void'(send(1, 52, 3, 4));
+    void'(send(1, 51, 64, 4));
+    void'(send(1, 52, 16383, 4));
+    void'(send(1, 52, 16384, 4));
+    void'(send(1, 52, 0, 4));
+    for (int n = 0; n < 4; n++) void'(send(1, 51, 65));
+
+    for (int n = 0; n < 40; n++) void'(send(2, 54 + n % 2, 1500));
+
+    for (int n = 0; n < 80; n++) void'(send(3, 53, (n % 2) ? 16 + random_range(1, 16) : random_range(4, 16)));
+    for (int n = 0; n < 10; n++) void'(send(3, 53, 16));
+    finish_checks();
+  endtask
+
+  task automatic run_slot_lists();
+    nie_packet first;
+    watchdog_cycles = 60000;
+    bring_up();
+    write_profile(0, 60, make_profile(.delay(500)));
+    for (int f = 61; f < 64; f++) write_profile(0, f, make_profile(.delay(150)));
+    for (int k = 0; k < 10; k++) write_profile(2, 120 + k, make_profile(.delay(30 - k)));
+    first = send(0, 60, 64);
+    for (int n = 1; n < 400; n++) void'(send(0, 60, 64));
+    for (int n = 0; n < 57; n++) void'(send(0, 61 + n % 3, 64));
+    for (int k = 0; k < 10; k++) void'(send(2, 120 + k, 64));
+    duplicate_exhaustion(1, 20, 400);
+    drain(30000);
+    for (int p = 0; p < 4; p++) check_counters(p);
+    check_idle_resources();
+  endtask
+
+  task automatic run_wrap();
+    watchdog_cycles = 290000;
+    bring_up();
+    fates_setup();
+    set_bench_seed(32'hA11E_0001);
+    fates_traffic(40, 0);
+    drain();
+    clocks(4 * 512 + 200);
+    fates_traffic(40, 0);
+    drain();
+    for (int p = 0; p < 4; p++) check_counters(p);
+
+    // Cross the wrap of the 16-bit descriptor slot
+    progress("idle until the slot count nears 65536");
+    while (edge_index - 4 < 4 * (65536 - 60)) clocks(256);
+    fates_traffic(40, 0);
+    finish_checks();
+  endtask
+
+  // Run selection
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      model[p] = new(p);
+      for (int f = 0; f < 256; f++) begin
+        profile_current[p][f] = '0;
+        profile_new[p][f] = '0;
+        profile_pending[p][f] = 0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        seed_window[p][i] = 0;
+        seed_window_count[p][i] = 0;
+        seed_load_value[p][i] = 0;
+        seed_load_serial[p][i] = 0;
+        seed_load_applied[p][i] = 0;
+      end
+      for (int k = 0; k < 4; k++) data_shadow[p][k] = 0;
+      for (int k = 0; k < 64; k++) rx_count_history[p][k] = 0;
+      rx_current[p] = null;
+      previous_packet[p] = null;
+      expect_copy[p] = null;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    nie_report::test_name = test_name;
+    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    if (self_test() != 0) fail("reference model self-test");
+
+    case (test_name)
+      "workload":     run_workload();
+      "fates":        run_fates();
+      "backpressure": run_backpressure();
+      "zero_profile": run_zero_profile();
+      "far":          run_far();
+      "core_reset":   run_core_reset();
+      "cfg_reset":    run_cfg_reset();
+      "config":       run_config();
+      "limits":       run_limits();
+      "slot_lists":   run_slot_lists();
+      "wrap":         run_wrap();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    for (int p = 0; p < 4; p++)
+      $display("port %0d: %0d received, %0d sent, %0d lost, %0d duplicated, %0d reordered, %0d saturated, %0d oversize",
+               p, model[p].rx_packets, tx_count[p], model[p].lost_packets, model[p].duplicated_packets,
+               model[p].reordered_packets, model[p].saturated_packets, model[p].oversize_packets);
+    $display("%s: %0d cycles, %0d packets with an exact slot, %0d with either profile, latency at most %0d cycles over %0d packets",
+             test_name, cycle_count, exact_packets, two_profile_packets, max_latency, latency_samples);
+    if (nie_report::errors != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d mismatches", nie_report::errors);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
