@@ -1,0 +1,82 @@
+# Tool commands of the implementation flow
+
+THREADS ?= 4
+SYNTHESIS = gatesyn
+LAYOUT = laypnr -threads $(THREADS) -exit
+
+# Record the content of a stage's inputs and settings
+# The stamp is rewritten only when that content changes, and a stage depends on
+# its stamp alone, so make redoes a stage on a change of content, never on a date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' '$(2)'; for file in $(1); do printf '%s ' $$file; sha256sum < $$file || exit 1; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+layout_environment = MODULE=$* MACROS='$($*_MACROS)' BLOCKS='$($*_BLOCKS)' SDC=$(call sdc_of,$*)
+
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+.PHONY: stamp-always
+
+# Synthesis
+build/%/synth.stamp: stamp-always
+	$(call content_stamp,$(RTL_SOURCES) tools/synth.tcl $(call sdc_of,$*),$($*_SYNTH_SETTINGS))
+
+build/%/synth.v: build/%/synth.stamp
+	cd build/$* && SYNTH_TOP=$* SYNTH_OUT=. SDC_DIR=/opt/signoff SYNTH_SDC=$(abspath $(call sdc_of,$*)) \
+	    SYNTH_SOURCES='$(abspath $(RTL_SOURCES))' SYNTH_MACROS='$($*_MACROS)' \
+	    SYNTH_BLACKBOXES='$($*_BLACKBOXES)' SYNTH_PARAMETERS='$($*_PARAMETERS)' THREADS=$(THREADS) \
+	    $(SYNTHESIS) $(abspath tools/synth.tcl) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	@grep -E 'FLOW-040|^worst slack|^total negative' build/$*/synth.log
+	$(PYTHON) scripts/vt_share.py build/$*/synth.v > build/$*/synth_vt.rpt; status=$$?; cat build/$*/synth_vt.rpt; exit $$status
+
+# Floorplan, power grid and scan flops
+build/%/floorplan.stamp: stamp-always build/%/synth.v $$(foreach block,$$($$*_BLOCKS),build/$$(block)/views.log)
+	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_slow.lib),$($*_MACROS))
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(layout_environment) $(LAYOUT) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
+	@grep -E '^scan:|^Design area' build/$*/floorplan.log
+
+# Global placement and scan stitching
+build/%/global_place.stamp: stamp-always build/%/floorplan.odb
+	$(call content_stamp,build/$*/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl,$($*_PLACE_DENSITY) $($*_SCAN_CHAINS))
+
+build/%/global_place.odb: build/%/global_place.stamp
+	$(layout_environment) SCAN_CHAINS='$($*_SCAN_CHAINS)' PLACE_DENSITY=$($*_PLACE_DENSITY) \
+	    $(LAYOUT) flow/global_place.tcl > build/$*/global_place.log 2>&1 || { tail -20 build/$*/global_place.log; exit 1; }
+	@grep -E '^scan:|GPL-1019' build/$*/global_place.log
+
+# Repair and detailed placement
+build/%/place.stamp: stamp-always build/%/global_place.odb
+	$(call content_stamp,build/$*/global_place.odb flow/detail_place.tcl,)
+
+build/%/place.odb: build/%/place.stamp
+	$(layout_environment) $(LAYOUT) flow/detail_place.tcl > build/$*/place.log 2>&1 || { tail -20 build/$*/place.log; exit 1; }
+	@grep -E '^worst slack|^tns|^Design area' build/$*/place.log
+	$(PYTHON) scripts/vt_share.py build/$*/place.v > build/$*/place_vt.rpt; status=$$?; cat build/$*/place_vt.rpt; exit $$status
+
+# Abstract and slow-corner timing view of a placed partition
+build/%/views.stamp: stamp-always build/%/place.odb
+	$(call content_stamp,build/$*/place.odb flow/write_views.tcl $(call sdc_of,$*),)
+
+build/%/views.log: build/%/views.stamp
+	$(layout_environment) $(LAYOUT) flow/write_views.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# Equivalence of the globally placed netlist with the RTL
+# The checker refuses inputs in its working folder and paths through links, so
+# it runs in the real build folder with its inputs one folder below.
+build/%/equivalence.log: build/%/global_place.odb tools/equivalence.sh
+	THREADS=$(THREADS) tools/equivalence.sh $* '$(abspath $(RTL_SOURCES))' '$($*_BLACKBOXES)' '$($*_MACROS)' '$($*_SCAN_CHAINS)' '$($*_PARAMETERS)' > $@.new 2>&1; \
+	    status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+# Constraint, macro and supply checks of a stage
+# A constraint that matches nothing is only a warning of the timer, so its
+# messages fail the check here.
+build/%/check_setup.log: build/%/global_place.odb flow/check_setup.tcl
+	$(layout_environment) STAGE=global_place $(LAYOUT) flow/check_setup.tcl > $@.new 2>&1; status=$$?; \
+	    grep -E '^FAIL|^check:|not found' $@.new; mv $@.new $@; \
+	    if grep -qE '^\[WARNING STA-[0-9]+\].*not found' $@; then echo "check: a constraint matches nothing"; exit 1; fi; \
+	    exit $$status
