@@ -1,0 +1,11 @@
+# Partition views for the top
+
+# Read the constraints without port drivers, which the timing view would
+# otherwise count into every arc
+set ::env(VIEW_WITHOUT_DRIVERS) 1
+source flow/load.tcl
+load_design $build/place.odb
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $build/$module.lef
+write_timing_model -library_name ${module}_slow -cell_name $module $build/${module}_slow.lib
