@@ -1,0 +1,108 @@
+{
+  "top": "impairment_engine",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/impairment_engine.v",
+    "rtl/impairment_slice.v",
+    "rtl/release_scheduler.v",
+    "rtl/reset_sync.v",
+    "rtl/sched_input_fifo.v",
+    "rtl/sched_search.v",
+    "rtl/slice_buffer.v",
+    "rtl/slice_control.v",
+    "rtl/slice_control_queue.v",
+    "rtl/slice_control_state.v",
+    "rtl/slice_decision_draw.v",
+    "rtl/slice_decision_issue.v",
+    "rtl/slice_discard.v",
+    "rtl/slice_egress.v",
+    "rtl/slice_free_list.v",
+    "rtl/slice_grant_fifo.v",
+    "rtl/slice_ingress_fifo.v",
+    "rtl/slice_links.v",
+    "rtl/slice_reader.v",
+    "rtl/slice_regs.v",
+    "rtl/slice_rng.v",
+    "rtl/slice_writer.v",
+    "rtl/sram_256x128.v",
+    "rtl/sram_256x32.v",
+    "rtl/sram_256x64.v",
+    "rtl/top_config_master.v",
+    "rtl/top_config_slave.v",
+    "rtl/top_egress_fifo.v",
+    "rtl/top_egress_port.v",
+    "rtl/top_reset_tree.v",
+    "rtl/top_station.v",
+    "rtl/top_timebase.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "impairment_engine_tb",
+    "files": [
+      "model/nie_reference_pkg.sv",
+      "tb/nie_bench_pkg.sv",
+      "tb/impairment_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=fates",
+      "+test=backpressure",
+      "+test=zero_profile",
+      "+test=far",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=config",
+      "+test=limits",
+      "+test=slot_lists",
+      "+test=wrap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nie_reference_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "impairment_slice",
+    "release_scheduler"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/impairment_engine/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
