@@ -2,6 +2,7 @@
   "top": "impairment_engine",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/event_counter.v",
     "rtl/impairment_engine.v",
     "rtl/impairment_slice.v",
     "rtl/release_scheduler.v",

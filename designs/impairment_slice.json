@@ -1,6 +1,7 @@
 {
   "top": "impairment_slice",
   "files": [
+    "rtl/event_counter.v",
     "rtl/impairment_slice.v",
     "rtl/slice_buffer.v",
     "rtl/slice_control.v",

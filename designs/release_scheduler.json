@@ -23,6 +23,7 @@
     "top": "impairment_engine_tb",
     "files": [
       "rtl/clock_gate.v",
+      "rtl/event_counter.v",
       "rtl/impairment_engine.v",
       "rtl/impairment_slice.v",
       "rtl/reset_sync.v",

@@ -144,13 +144,13 @@ module slice_regs (
     end
 
     // Select the read data of the pending request
-    reg [31:0] counter_rx;
-    reg [31:0] counter_tx;
-    reg [31:0] counter_lost;
-    reg [31:0] counter_duplicated;
-    reg [31:0] counter_reordered;
-    reg [31:0] counter_saturated;
-    reg [31:0] counter_oversize;
+    wire [31:0] counter_rx;
+    wire [31:0] counter_tx;
+    wire [31:0] counter_lost;
+    wire [31:0] counter_duplicated;
+    wire [31:0] counter_reordered;
+    wire [31:0] counter_saturated;
+    wire [31:0] counter_oversize;
     reg [31:0] profile_word [0:3];
     reg [31:0] read_value;
 
@@ -259,38 +259,54 @@ module slice_regs (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            counter_rx <= 32'd0;
-            counter_tx <= 32'd0;
-            counter_lost <= 32'd0;
-            counter_duplicated <= 32'd0;
-            counter_reordered <= 32'd0;
-            counter_saturated <= 32'd0;
-            counter_oversize <= 32'd0;
-        end else begin
-            if (rx_counted) begin
-                counter_rx <= counter_rx + 32'd1;
-            end
-            if (tx_counted) begin
-                counter_tx <= counter_tx + 32'd1;
-            end
-            if (lost_counted) begin
-                counter_lost <= counter_lost + 32'd1;
-            end
-            if (duplicate_counted) begin
-                counter_duplicated <= counter_duplicated + 32'd1;
-            end
-            if (reorder_counted) begin
-                counter_reordered <= counter_reordered + 32'd1;
-            end
-            if (saturate_counted) begin
-                counter_saturated <= counter_saturated + 32'd1;
-            end
-            if (oversize_counted) begin
-                counter_oversize <= counter_oversize + 32'd1;
-            end
-        end
-    end
+    // Count events
+    event_counter u_counter_rx (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (rx_counted),
+        .count       (counter_rx)
+    );
+
+    event_counter u_counter_tx (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (tx_counted),
+        .count       (counter_tx)
+    );
+
+    event_counter u_counter_lost (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (lost_counted),
+        .count       (counter_lost)
+    );
+
+    event_counter u_counter_duplicated (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (duplicate_counted),
+        .count       (counter_duplicated)
+    );
+
+    event_counter u_counter_reordered (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (reorder_counted),
+        .count       (counter_reordered)
+    );
+
+    event_counter u_counter_saturated (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (saturate_counted),
+        .count       (counter_saturated)
+    );
+
+    event_counter u_counter_oversize (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .event_pulse (oversize_counted),
+        .count       (counter_oversize)
+    );
 
 endmodule
