@@ -8,6 +8,12 @@ estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
+
+# Repair setup at the slow corner, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
