@@ -227,8 +227,13 @@ Scheduler rules
   is only meaningful while its slot's bit is set, so the wheel SRAM needs no
   clearing sweep.
 - One free descriptor a port is held in a register. An enqueue takes it, and
-  the same turn's release or a free-list read refills it, so an enqueue never
-  waits for a free-list read and may use either descriptor SRAM.
+  the register is refilled from the same turn's granted descriptor, then from
+  the counter of descriptors never used, then by a free-list read. An enqueue
+  may use either descriptor SRAM. When the register is empty and the turn has
+  no grant, the enqueue waits one turn (4 cycles), which the lead F covers.
+- Descriptor slots travel as 16 bits and are extended to 31 bits around the
+  scheduler's timebase, so comparisons stay exact however long egress is held,
+  as long as a descriptor arrives within 2^15 slots of its slot.
 - The releaser grants one descriptor a port a slot, when it holds a grant
   credit. When its list is empty it jumps to the next occupied slot that is
   due, found from the occupancy bits, or to the current slot when none is.
@@ -263,6 +268,268 @@ Slice rules
   pending one across the counter's wrap.
 - Spare gates and flops for the late change are placed beside the release-slot
   logic.
+
+Sizes and margins
+-----------------
+
+Buffer and descriptors
+~~~~~~~~~~~~~~~~~~~~~~
+
+A port holds a packet's cells from its first beat until its last cell is
+read, so for an offset of D slots it holds about 4D cycles of traffic. With a
+packet every c cycles and n cells a packet, the buffer of 512 cells fills at
+D = 512 c / (4 n).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Cycles a packet
+     - Cells a packet
+     - Offset that fills 512 cells
+   * - 64 bytes at one beat a cycle
+     - 4
+     - 1
+     - 512 slots
+   * - 65 bytes at one beat a cycle
+     - 5
+     - 2
+     - 320 slots
+   * - 129 bytes at one beat a cycle
+     - 9
+     - 3
+     - 384 slots
+   * - 1,518 bytes at one beat a cycle
+     - 95
+     - 24
+     - 507 slots
+   * - 100GbE of 65-byte frames (20 bytes of preamble and gap)
+     - 7.48
+     - 2
+     - 479 slots
+   * - 100GbE of 64-byte frames
+     - 7.39
+     - 1
+     - 946 slots
+
+So 100GbE of any frame size runs without back-pressure up to an offset of
+about 480 slots, and 64-byte packets at the full beat rate up to the offset
+cap. Each packet takes one descriptor, and a duplicated one two, so the 512
+descriptors of a port last as long as the cells for every packet of 64 bytes
+or more that is not duplicated.
+
+Offset cap and wheel
+~~~~~~~~~~~~~~~~~~~~
+
+The wheel has 512 slots. A descriptor is at most offset + F slots ahead of
+the slot in which it was issued, and the releaser reads one slot ahead. With
+the cap of 500 slots and F of 6, a descriptor lies at most 507 slots past the
+releaser while the releaser keeps up, under the 512 that the wheel holds. The
+cap also keeps 64-byte traffic at the full beat rate within the buffer (500 of
+512 cells, with 12 cells for packets being written and read). Only a releaser
+that lags by more than 5 slots can meet a far descriptor, which then waits at
+the scheduler's input.
+
+Floorplan outline
+~~~~~~~~~~~~~~~~~
+
+A slice holds 9 macros of 16.72 x 84 um and 3 of 8.36 x 42 um (13,694 um2).
+The first synthesis gave about 4,800 um2 of cells with scan flops and taps,
+so 52% utilization asks for a core of about 35,000 um2. The plan's slice of
+341 x 95 um would be 59% full, so the slice is 361.8 x 99.9 um (53.5% at
+placement). Four slices stacked with three channels of 12 um and 2 um of
+margin at the south and north edges need 4 x 99.9 + 3 x 12 + 4 = 440 um, so
+the 3:2 die is 660 x 440 um. The keep-out is centred at 60% across and 40%
+up, at (396, 176) um, and its halo spans 376 to 416 um across and 156 to
+196 um up, beside slice 1 (115.9 to 215.8 um up). The slices end at 363.8 um,
+12.2 um west of the halo.
+
+The scheduler holds 12 macros of 16.72 x 42 um in four bands, one a port,
+and about 3,900 um2 of cells, so it is 138.24 x 176.04 um, against the east
+edge at mid-height. Its pins are on its west edge, ordered by port from south
+to north. The final outline is derived again from the measured partition
+sizes at RTL freeze.
+
+Stations
+~~~~~~~~
+
+The east edge of the slices lies at 363.8 um and the scheduler stands
+against the die's east edge at mid-height, about 160 um further east. The descriptor
+and grant buses of slices 0 and 3 run about 250 um, and those of slices 1 and
+2 detour around the keep-out for up to 40 um more. One station in the top
+splits each bus into two spans of 150 um at most, which leaves a buffered wire
+of about 100 ps a span against the 909 ps period. The egress buses run from
+the slices to the egress FIFOs at the die's east edge, 250 to 290 um, and the
+buses of slices 0 and 1 pass south of the scheduler and those of 2 and 3
+north of it. Two stations give spans of about 100 um, so the slice's egress
+register and the FIFO's input each keep most of the period. Together with
+the grant station and the 3 cycles of the scheduler and slice, the release
+path is 13 cycles at worst, 3 under the bound of 16, as the table in section
+Release path budget shows.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A partition port that meets a register in the top across a long wire gets what
+that register and the wire leave of the 909 ps period. At the slow corner a
+register takes 65 ps from clock to output and 30 ps of setup, a repeated wire
+about 1 ps a micron, and 30 ps covers the skew between the top's clock tree and
+the partition's. An input budget is 65 ps plus the wire plus 30 ps, and an
+output budget is the wire plus 60 ps. A station sits midway, so each wire is
+half the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Longest route
+     - Wire
+     - Input delay (ps)
+     - Output delay (ps)
+   * - slice ``rx_*``
+     - straight from the top's pin
+     - none
+     - 410
+     - 380
+   * - ``rst_n`` of each partition
+     - distribution register within 50 um
+     - 50 um
+     - 150
+     - none
+   * - descriptor and grant buses
+     - slice 0 or 3 to its scheduler port, about 260 um, one station
+     - 130 um
+     - 230
+     - 190
+   * - slice egress
+     - about 300 um to the egress FIFO, two stations
+     - 100 um
+     - 200 (``eg_credit``)
+     - 160
+   * - slice configuration bus
+     - register block to slice 3, about 480 um, one station
+     - 240 um
+     - 340
+     - 300
+   * - scheduler configuration bus
+     - about 270 um, one station
+     - 140 um
+     - 240
+     - 200
+
+Scan ports get 600 ps both ways in mission mode and 4,000 ps in shift.
+
+Pipelines and SRAM schedules
+----------------------------
+
+Scheduler
+~~~~~~~~~
+
+Cycle k of port p's turn is cycle 4n + p + k. Descriptor SRAMs A and B share
+address and write data and have their own chip enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Releaser
+     - Enqueue
+     - Wheel SRAM
+     - A and B
+   * - 0
+     - Grant the head, take the next due slot or jump, clear its occupancy bit
+     - Capture the FIFO head and its slot differences
+     - read (take)
+     - read the previous enqueue's old tail
+   * - 1
+     - Load the taken list
+     - Classify as on time, late or far, allocate, pop the FIFO
+     - none
+     - write the old tail with its link
+   * - 2
+     - Prefetch the list head, or pop the free list
+     - Read the wheel word and the slot's occupancy bit
+     - read
+     - prefetch or pop
+   * - 3
+     - Load the head or the popped descriptor, push a freed one
+     - Write the wheel word and the new descriptor
+     - write
+     - new descriptor or push
+
+Each SRAM sees at most one access a cycle: three a turn on the wheel and four
+on A and B. Because the old tail is linked in the following turn's first two
+cycles, back-to-back enqueues to one wheel word or one tail, and a release
+that reads them, always see written data, so no bypass is needed. The
+occupancy search runs in three stages over 32 groups of 16 slots and merges
+the current turn's enqueue.
+
+Slice data path
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Even cycles
+     - Odd cycles
+   * - buffer banks
+     - write one cell (four banks of a group)
+     - read one cell (four banks of a group)
+   * - free list
+     - write a pair of freed ids
+     - read a pair of ids when the allocation queue runs low
+   * - cell links
+     - read or write of a link read-modify-write
+     - read for the reader, or for a discard walk
+
+The link SRAM sees three accesses in four cycles at line rate (one
+read-modify-write and one reader read), and four at most with a discard
+walk. A packet's last beat reaches ``done_valid`` 4 to 7 cycles later, and a
+grant at the slice's port reaches ``eg_valid`` 4 or 5 cycles later.
+
+Slice control
+~~~~~~~~~~~~~
+
+The profile SRAM is read in the cycle after a first beat and its word is
+stored in the packet's queue entry (8 entries). At ``done_valid`` the
+generators step, and duplicate, reorder, jitter, offset and its saturation
+follow over six cycles. Issue starts in phase 3 with a credit check and takes
+seven cycles: state read in phase 0, Gilbert-Elliott and loss, the maximum
+with I + F, the clamp, the descriptor in phase 0 of the next slot and a
+duplicate's copy one cycle later, and the state write in phase 1. The aging
+sweep reads in phase 2 and writes in phase 3, and an issue to the same flow
+cancels its write. A descriptor leaves 12 to 15 cycles after ``done_valid``
+when credits are present.
+
+Sizes at the first synthesis
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - First synthesis
+     - Note
+   * - ``impairment_slice``
+     - 22,000
+     - 25,653 at ``STAGE_DEPTH`` 8
+     - 24,957 at depth 4, 26,795 at 8 and 30,626 at 16 on the later RTL
+   * - ``release_scheduler``
+     - 18,000
+     - 25,818
+     - 2,048 occupancy flops and the 31-bit slot compares
+   * - ``impairment_engine`` (own logic)
+     - 10,000
+     - 23,713
+     - four egress paths of 11 x 153 bits (two stations, an 8-entry FIFO)
+
+``STAGE_DEPTH`` is set to 4, the legal depth nearest 22,000 cells a slice;
+line rate holds at every depth. The top's own size is corrected from 10,000
+to about 24,000 cells: the plan's estimate left out the egress FIFOs and their
+stations, about 6,700 flops for four ports, and every data flop has a
+synchronous reset. Nothing was padded or cut.
 
 Slice internals
 ---------------
