@@ -20,7 +20,8 @@ module slice_egress (
     output reg          tx_packet_event
 );
 
-    reg [511:0] cell_data [0:1];
+    reg [511:0] cell_data_0;
+    reg [511:0] cell_data_1;
     reg [2:0]   remaining [0:1];
     reg [1:0]   position [0:1];
     reg         final_cell [0:1];
@@ -37,7 +38,19 @@ module slice_egress (
     wire       send_end = remaining[drain_select] == 3'd1;
     wire       send_last = send_end & final_cell[drain_select];
     wire [4:0] send_bytes = tail_bytes[drain_select];
-    wire [127:0] send_data = cell_data[drain_select][128 * position[drain_select] +: 128];
+    wire [511:0] drain_data = drain_select ? cell_data_1 : cell_data_0;
+    wire [1:0]   drain_position = position[drain_select];
+    reg  [127:0] send_data;
+
+    // Pick the beat to send
+    always @(*) begin
+        case (drain_position)
+            2'd0: send_data = drain_data[127:0];
+            2'd1: send_data = drain_data[255:128];
+            2'd2: send_data = drain_data[383:256];
+            default: send_data = drain_data[511:384];
+        endcase
+    end
 
     reg [15:0] last_keep;
 
@@ -65,8 +78,9 @@ module slice_egress (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            cell_data_0 <= 512'd0;
+            cell_data_1 <= 512'd0;
             for (entry = 0; entry < 2; entry = entry + 1) begin
-                cell_data[entry] <= 512'd0;
                 remaining[entry] <= 3'd0;
                 position[entry] <= 2'd0;
                 final_cell[entry] <= 1'b0;
@@ -83,7 +97,11 @@ module slice_egress (
                 end
             end
             if (load_valid) begin
-                cell_data[load_select] <= load_data;
+                if (load_select) begin
+                    cell_data_1 <= load_data;
+                end else begin
+                    cell_data_0 <= load_data;
+                end
                 remaining[load_select] <= {1'b0, load_beats} + 3'd1;
                 position[load_select] <= 2'd0;
                 final_cell[load_select] <= load_final;

@@ -30,7 +30,8 @@ module slice_writer (
     reg         fill_select;
     reg         write_select;
     reg [1:0]   pending;
-    reg [511:0] cell_data [0:1];
+    reg [511:0] cell_data_0;
+    reg [511:0] cell_data_1;
     reg [8:0]   cell_id [0:1];
     reg [8:0]   first_cell;
     reg [8:0]   last_cell;
@@ -62,7 +63,7 @@ module slice_writer (
     // Write the older full cell in an even cycle
     assign write_valid = ~phase_odd & pending[write_select];
     assign write_cell = cell_id[write_select];
-    assign write_data = cell_data[write_select];
+    assign write_data = write_select ? cell_data_1 : cell_data_0;
 
     wire fill_free = ~pending[fill_select] | (write_valid & (write_select == fill_select));
     wire record_room = record_count != 3'd4;
@@ -87,12 +88,22 @@ module slice_writer (
     // only counts once the pop moves past it.
     always @(posedge clk) begin
         if (!rst_n) begin
+            cell_data_0 <= 512'd0;
+            cell_data_1 <= 512'd0;
             for (entry = 0; entry < 2; entry = entry + 1) begin
-                cell_data[entry] <= 512'd0;
                 cell_id[entry] <= 9'd0;
             end
         end else if (fill_free) begin
-            cell_data[fill_select][128 * position +: 128] <= head_data;
+            case ({fill_select, position})
+                3'd0: cell_data_0[127:0] <= head_data;
+                3'd1: cell_data_0[255:128] <= head_data;
+                3'd2: cell_data_0[383:256] <= head_data;
+                3'd3: cell_data_0[511:384] <= head_data;
+                3'd4: cell_data_1[127:0] <= head_data;
+                3'd5: cell_data_1[255:128] <= head_data;
+                3'd6: cell_data_1[383:256] <= head_data;
+                default: cell_data_1[511:384] <= head_data;
+            endcase
             if (position == 2'd0) begin
                 cell_id[fill_select] <= alloc_cell;
             end
