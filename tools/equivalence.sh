@@ -50,7 +50,10 @@ if count != 1:
     sys.exit("equivalence: scan_out declaration not found in the netlist")
 open(sys.argv[2], "w").write(header + body)
 PYTHON
-cp -r build/$module/stages "$work/in/stages"
+cp -r build/$module/hints "$work/in/hints"
+
+# Take the keys that the hints ask for, such as clock_gates: as_enables for inferred gates
+needed=$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
 
 # Hold the design in mission mode
 constants="scan_en: 0"
@@ -70,7 +73,8 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {$constants}
-hints: ['in/stages']
+hints: ['in/hints']
+${needed}
 threads: ${THREADS:-4}
 budget_wall_s: 1200
 report_json: 'report.json'

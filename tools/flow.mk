@@ -42,12 +42,12 @@ build/%/floorplan.odb: build/%/floorplan.stamp
 
 # Global placement and scan stitching
 build/%/global_place.stamp: stamp-always build/%/floorplan.odb
-	$(call content_stamp,build/$*/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl,$($*_PLACE_DENSITY) $($*_SCAN_CHAINS))
+	$(call content_stamp,build/$*/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$($*_PLACE_DENSITY) $($*_SCAN_CHAINS) $($*_SPARES_NEAR))
 
 build/%/global_place.odb: build/%/global_place.stamp
-	$(layout_environment) SCAN_CHAINS='$($*_SCAN_CHAINS)' PLACE_DENSITY=$($*_PLACE_DENSITY) \
+	$(layout_environment) SCAN_CHAINS='$($*_SCAN_CHAINS)' PLACE_DENSITY=$($*_PLACE_DENSITY) SPARES_NEAR='$($*_SPARES_NEAR)' \
 	    $(LAYOUT) flow/global_place.tcl > build/$*/global_place.log 2>&1 || { tail -20 build/$*/global_place.log; exit 1; }
-	@grep -E '^scan:|GPL-1019' build/$*/global_place.log
+	@grep -E '^scan:|^spares:|GPL-1019' build/$*/global_place.log
 
 # Repair and detailed placement
 build/%/place.stamp: stamp-always build/%/global_place.odb

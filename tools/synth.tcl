@@ -41,6 +41,11 @@ foreach parameter $parameters {
 read_rtl {*}$read_args {*}$sources
 read_sdc -read_dir $::env(SDC_DIR) $sdc_file
 
+# Gate groups of registers that share an enable
+# The reset synchronizers stay on the free clock, so that reset release never waits on a gate.
+set_dont_use -unless_named ICGx2_ASAP7_75t_R
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 32 -except {*reset_sync*}
+
 # Keep instantiated clock gates, also those that are always on
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates] > 0} {
@@ -48,6 +53,7 @@ if {[llength $gates] > 0} {
 }
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Write the netlist and reports
 write_netlist $out_dir/synth.v
