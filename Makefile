@@ -37,6 +37,9 @@ impairment_slice_SCAN_CHAINS = 0 1
 release_scheduler_SCAN_CHAINS = 0 1
 impairment_engine_SCAN_CHAINS = 10 11
 
+# Spare cells beside the release-slot logic of the slice
+impairment_slice_SPARES_NEAR = u_control.*u_issue* u_control.*u_decision* u_control.*u_state*
+
 # Stages of each level
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.odb))
@@ -65,6 +68,15 @@ check-floorplan-bad: build/impairment_slice/global_place.odb
 	@grep '^FAIL' build/impairment_slice/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the bad case fails as it should"
 
+# A clock gate whose test enable is off scan_en must fail the check
+check-clock-gate-bad: build/impairment_slice/global_place.odb
+	@if MODULE=impairment_slice MACROS='$(impairment_slice_MACROS)' BLOCKS= SCAN_CHAINS='$(impairment_slice_SCAN_CHAINS)' STAGE=global_place MUTATION=tests/cases/clock_gate_bad.tcl \
+	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > build/impairment_slice/check_clock_gate_bad.log 2>&1; then \
+	    cat build/impairment_slice/check_clock_gate_bad.log; echo "check-clock-gate-bad: the bad case passed"; exit 1; fi
+	@grep '^FAIL' build/impairment_slice/check_clock_gate_bad.log
+	@grep -q '^FAIL: clock gate .* not on scan_en' build/impairment_slice/check_clock_gate_bad.log || { echo "check-clock-gate-bad: failed for another reason"; exit 1; }
+	@echo "check-clock-gate-bad: the bad case fails as it should"
+
 # Formal protocol models
 model:
 	$(MAKE) -C formal
@@ -88,6 +100,6 @@ early: build/impairment_slice/global_place.odb build/release_scheduler/synth.v b
 ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalence.log
 	MODULE=impairment_slice MACROS='$(impairment_slice_MACROS)' BLOCKS= SCAN_CHAINS='$(impairment_slice_SCAN_CHAINS)' STAGE=global_place \
 	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad check-clock-gate-bad
 
-.PHONY: all model test early ci-flow check-floorplan-bad
+.PHONY: all model test early ci-flow check-floorplan-bad check-clock-gate-bad

@@ -14,6 +14,13 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 global_connect
 detailed_placement
+
+# Repair setup once more on the legal placement
+# Legalization moves the first pass's buffers on the short input paths, such as tready into the egress FIFOs, and costs them about 10 ps.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

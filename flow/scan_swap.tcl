@@ -45,5 +45,43 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
+# Drive the test enable of every clock gate from scan_en
+# Synthesis ties the test enable of the gates that it infers low, so shift would stop their clocks.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set old_net [$enable getNet]
+    if {$old_net eq $scan_en} {
+        incr gates
+        continue
+    }
+    if {$old_net ne "NULL"} {
+        $enable disconnect
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+
+        # Remove a tie cell that no longer drives anything
+        if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+            foreach iterm [$old_net getITerms] {
+                set driver [$iterm getInst]
+                if {[string match TIE* [[$driver getMaster] getName]]} {
+                    odb::dbInst_destroy $driver
+                }
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $enable connect $scan_en
+    incr gates
+}
+puts "scan: $gates clock gates take their test enable from scan_en"
+
 # Join the new flops to the supplies
 global_connect

@@ -404,11 +404,15 @@ foreach index $::env(SCAN_CHAINS) {
 }
 
 # Every flop is a scan flop on a chain, but for the reset synchronizers
+# Spare flops (spare_*) stay off the chains until an ECO stitches them.
 set off_chain 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] && ![dict exists $on_chain [$inst getName]]} {
+    if {[string match SDFH* $master_name] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master_name] && ![dict exists $on_chain [$inst getName]]} {
         incr off_chain
     }
     if {[string match DFFHQ* $master_name] || [string match DFFLQ* $master_name]} {
@@ -420,6 +424,68 @@ if {$off_chain > 0} {
 }
 if {$plain > 0} {
     fail "$plain plain flops were not swapped"
+}
+if {$spare_flops > 0} {
+    pass "$spare_flops spare flops off the chains"
+}
+
+# Clock gates and chained flops take their test enable from scan_en
+# Repair builds the scan_en tree from inverters too, so a net counts only with an even number of them behind it.
+set test_enable_nets {}
+set pending [list [list [net_of_port scan_en] 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $test_enable_nets [$net getName]]} {
+        continue
+    }
+    dict set test_enable_nets [$net getName] $inverted
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regexp {^(BUF|HB)} $master_name]} {
+            lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+        } elseif {[regexp {^INV} $master_name]} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        }
+    }
+}
+set gates 0
+set gates_off 0
+set flops_off 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set is_gate [string match ICG* $master_name]
+    if {!$is_gate && !([string match SDFH* $master_name] && [dict exists $on_chain [$inst getName]])} {
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    set on_scan_en [expr {$net ne "NULL" && [dict exists $test_enable_nets [$net getName]] && ![dict get $test_enable_nets [$net getName]]}]
+    if {$is_gate} {
+        incr gates
+    }
+    if {$on_scan_en} {
+        continue
+    }
+    if {$is_gate} {
+        if {$gates_off < 10} {
+            fail "clock gate [$inst getName] has its SE on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on scan_en"
+        }
+        incr gates_off
+    } else {
+        incr flops_off
+    }
+}
+if {$gates_off > 0} {
+    fail "$gates_off of $gates clock gates have their SE off scan_en"
+} else {
+    pass "$gates clock gates with SE on scan_en"
+}
+if {$flops_off > 0} {
+    fail "$flops_off chained scan flops have their SE off scan_en"
 }
 
 # Partition chains at the top pass through the blocks
