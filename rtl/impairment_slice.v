@@ -1,7 +1,7 @@
 // Impairment slice
 
 module impairment_slice #(
-    parameter STAGE_DEPTH = 4
+    parameter STAGE_DEPTH = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

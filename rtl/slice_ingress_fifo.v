@@ -1,7 +1,7 @@
 // Ingress staging FIFO
 
 module slice_ingress_fifo #(
-    parameter STAGE_DEPTH = 4
+    parameter STAGE_DEPTH = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,
