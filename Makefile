@@ -5,6 +5,7 @@ all: $(addprefix picture-,impairment_slice release_scheduler impairment_engine)
 include tools/flow.mk
 
 PYTHON ?= python3
+MUTANT_THREADS ?= 8
 export QT_QPA_PLATFORM = offscreen
 LEVELS = impairment_slice release_scheduler impairment_engine
 RTL_SOURCES = $(sort $(wildcard rtl/*.v rtl/*.sv))
@@ -81,20 +82,24 @@ check-clock-gate-bad: build/impairment_slice/global_place.odb
 model:
 	$(MAKE) -C formal
 
-# Lock, design and bench checks of every level
+# Lock, design and bench checks of every level, side by side
 test:
-	@status=0; for level in $(LEVELS); do \
-	    echo "test: $$level"; \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level-test -j $(THREADS) || status=1; \
-	done; exit $$status
+	@pids=""; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level-test -j $(THREADS) > build/signoff-$$level-test.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "test: $$level"; cat build/signoff-$$level-test.log; done; exit $$status
+
+# Mutants over every module of every level, drawn at the top
+mutants:
+	signoff run signoff/impairment_engine.toml --only mutants --out build/signoff/impairment_engine-mutants -j $(MUTANT_THREADS)
 
 # Early checks of constraints and taps
 early: build/impairment_slice/global_place.odb build/release_scheduler/synth.v build/impairment_engine/synth.v
-	@status=0; \
-	signoff run signoff/impairment_slice.toml --early build/impairment_slice/global_place.def --out build/signoff/impairment_slice-early -j $(THREADS) || status=1; \
-	signoff run signoff/release_scheduler.toml --early build/release_scheduler/synth.v --out build/signoff/release_scheduler-early -j $(THREADS) || status=1; \
-	signoff run signoff/impairment_engine.toml --early build/impairment_engine/synth.v --out build/signoff/impairment_engine-early -j $(THREADS) || status=1; \
-	exit $$status
+	@signoff run signoff/impairment_slice.toml --early build/impairment_slice/global_place.def --out build/signoff/impairment_slice-early -j $(THREADS) > build/signoff-impairment_slice-early.log 2>&1 & slice=$$!; \
+	signoff run signoff/release_scheduler.toml --early build/release_scheduler/synth.v --out build/signoff/release_scheduler-early -j $(THREADS) > build/signoff-release_scheduler-early.log 2>&1 & scheduler=$$!; \
+	signoff run signoff/impairment_engine.toml --early build/impairment_engine/synth.v --out build/signoff/impairment_engine-early -j $(THREADS) > build/signoff-impairment_engine-early.log 2>&1 & engine=$$!; \
+	status=0; for pid in $$slice $$scheduler $$engine; do wait $$pid || status=1; done; \
+	cat build/signoff-impairment_slice-early.log build/signoff-release_scheduler-early.log build/signoff-impairment_engine-early.log; exit $$status
 
 # The slice through global placement, its checks and its equivalence with the RTL
 ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalence.log
@@ -102,4 +107,4 @@ ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalen
 	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-bad check-clock-gate-bad
 
-.PHONY: all model test early ci-flow check-floorplan-bad check-clock-gate-bad
+.PHONY: all model test mutants early ci-flow check-floorplan-bad check-clock-gate-bad
