@@ -63,7 +63,10 @@ build/%/views.stamp: stamp-always build/%/place.odb
 	$(call content_stamp,build/$*/place.odb flow/write_views.tcl $(call sdc_of,$*),)
 
 build/%/views.log: build/%/views.stamp
-	$(layout_environment) $(LAYOUT) flow/write_views.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	for corner in SS TT FF; do \
+	    $(layout_environment) CORNER=$$corner $(LAYOUT) flow/write_views.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
+	done
+	cat $@.SS $@.TT $@.FF > $@
 
 # Equivalence of the globally placed netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links, so
