@@ -16,18 +16,22 @@ foreach block $::env(BLOCKS) {
     read_lef build/$block/$block.lef
 }
 
-# Read the slow corner
+# Read one corner, the slow one unless CORNER says otherwise
+# Each session holds a single corner, because a view written with several
+# loaded takes the slow clock-to-output at the fast corner too.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set role [dict get {SS slow TT typical FF fast} $corner]
 foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
     }
 }
 foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 foreach block $::env(BLOCKS) {
-    read_liberty build/$block/${block}_slow.lib
+    read_liberty build/$block/${block}_${role}.lib
 }
 
 # Read the netlist or a saved stage

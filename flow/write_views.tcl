@@ -7,5 +7,8 @@ source flow/load.tcl
 load_design $build/place.odb
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build/$module.lef
-write_timing_model -library_name ${module}_slow -cell_name $module $build/${module}_slow.lib
+# Write the abstract once, with the slow view
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$module.lef
+}
+write_timing_model -library_name ${module}_${role} -cell_name $module $build/${module}_${role}.lib
