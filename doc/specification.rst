@@ -525,11 +525,15 @@ Sizes at the first synthesis
      - 23,713
      - four egress paths of 11 x 153 bits (two stations, an 8-entry FIFO)
 
-``STAGE_DEPTH`` is set to 4, the legal depth nearest 22,000 cells a slice;
-line rate holds at every depth. The top's own size is corrected from 10,000
-to about 24,000 cells: the plan's estimate left out the egress FIFOs and their
-stations, about 6,700 flops for four ports, and every data flop has a
-synchronous reset. Nothing was padded or cut.
+Clock gating, inferred in synthesis for groups of 8 to 32 registers that
+share an enable, removes most enable multiplexers. With it the slice
+synthesizes to 16,744 cells at depth 4, 17,554 at 8 and 19,723 at 16, the
+scheduler to 17,337 and the top's own logic to 14,768. ``STAGE_DEPTH`` is
+therefore 16, the legal depth nearest 22,000 cells a slice; line rate holds at
+every depth. The top's planned size is corrected from 10,000 cells to about
+15,000 with clock gating (24,000 without): the plan's estimate left out the
+egress FIFOs and their stations, about 6,700 flops for four ports, and every
+data flop has a synchronous reset. Nothing was padded or cut.
 
 Slice internals
 ---------------

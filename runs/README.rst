@@ -1,0 +1,32 @@
+Run records
+===========
+
+``runs.csv`` holds one row for each level of each run: the stage reached,
+worst setup slack and total negative slack at the slow corner with 5% OCV and
+27 ps of uncertainty, hold, global-route overflow, DRC count, area and
+utilization (cells, taps and macros over the core), the placed cell count and
+the SLVT share. Slack at placement is measured with ideal clocks and wires
+estimated from placement. "not timed", "not routed" and "not run" mark what a
+run did not reach.
+
+The records below explain each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+   * - S1
+     - ``s1-first-synthesis.rst``: first cell counts, ``STAGE_DEPTH`` and the top's size
+   * - P1
+     - ``p1-placement.rst``: first placement of every level
+   * - P2
+     - ``p2-placement.rst``: setup repair and the counter fix
+   * - B1
+     - ``b1-bench-as-synthesized.rst``: the bench on the RTL as synthesis reads it
+   * - P3
+     - ``p3-placement.rst``: placement after the cell-register fix
+   * - S2
+     - ``s2-clock-gating.rst``: clock gating and the choice of ``STAGE_DEPTH``
+   * - P4
+     - ``p4-placement.rst``: placement with clock gates, spares and depth 16

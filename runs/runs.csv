@@ -1,0 +1,17 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,slvt_pct,note
+S1,2026-12-20,pre-aeb6087,impairment_slice,synthesis,,,,,,,,25653,,first synthesis of the full RTL at STAGE_DEPTH 8
+S1,2026-12-20,pre-aeb6087,release_scheduler,synthesis,,,,,,,,25818,,first synthesis
+S1,2026-12-20,pre-aeb6087,impairment_engine,synthesis,,,,,,,,23713,,own logic; partitions as black boxes
+P1,2026-12-20,944026d,impairment_slice,detailed placement,-151.5,-6209,not timed,not routed,not run,,53.5,,5.13,slew and load repair only
+P1,2026-12-20,944026d,release_scheduler,detailed placement,0.2,0,not timed,not routed,not run,,52.3,,5.98,slew and load repair only
+P1,2026-12-20,944026d,impairment_engine,detailed placement,-147.1,-17691,not timed,not routed,not run,,60.7,,3.79,slice paths seen through the slice view
+P2,2026-12-20,7bbf8d5,impairment_slice,detailed placement,10.67,0,not timed,not routed,not run,18411,52,33537,3.92,setup repair; STAGE_DEPTH 4; counters split
+P2,2026-12-20,7bbf8d5,release_scheduler,detailed placement,42.36,0,not timed,not routed,not run,12385,52,28220,5.63,setup repair
+P2,2026-12-20,7bbf8d5,impairment_engine,detailed placement,-1.06,-4.99,not timed,not routed,not run,173661,61,38259,6.47,setup repair
+P3,2026-12-20,d08f12f,impairment_slice,detailed placement,24.03,0,not timed,not routed,not run,18417,52,33622,4.06,cell registers as plain vectors
+P3,2026-12-20,d08f12f,release_scheduler,detailed placement,42.36,0,not timed,not routed,not run,12385,52,28220,5.63,unchanged netlist
+P3,2026-12-20,d08f12f,impairment_engine,detailed placement,4.06,0,not timed,not routed,not run,173653,61,38116,9.77,new slice view
+S2,2026-12-20,73787fa,impairment_slice,synthesis,,,,,,,,16744,,clock gating; STAGE_DEPTH 4 (17554 at 8; 19723 at 16)
+P4,2026-12-20,90f7f84,impairment_slice,detailed placement,10.93,0,not timed,not routed,not run,18471,53,27981,5.85,STAGE_DEPTH 16; 279 clock gates; 62 spare cells
+P4,2026-12-20,90f7f84,release_scheduler,detailed placement,57.13,0,not timed,not routed,not run,11943,50,22859,5.27,109 clock gates
+P4,2026-12-20,90f7f84,impairment_engine,detailed placement,0.31,0,not timed,not routed,not run,172900,60,28409,5.01,163 inferred clock gates and the cfg_clk gate
