@@ -200,6 +200,11 @@ module impairment_engine_tb;
   int           reset_on_handshake = 0;
   int           reset_hold_cycles = 8;
   bit           core_reset_seen = 0;
+  int           reset_delay_cycles = 0;
+  longint       reset_sample_cycle = -1;
+  nie_packet    pair_jittered[4][$];
+  nie_packet    pair_reference[4][$];
+  int           edge_checked[4] = '{default: 0};
   int           core_reset_edges = 0;
 
   // Report a mismatch
@@ -252,6 +257,25 @@ module impairment_engine_tb;
       $display("ERROR %s: watchdog expired after %0d cycles", test_name, cycle_count);
       $display("BENCH FAIL");
       $fatal(1, "watchdog");
+    end
+  end
+
+  // Ingress stays closed while the slices clear their SRAMs after a core reset, which
+  // takes effect three edges after rst_n is sampled low
+  always @(posedge clk) begin
+    if (rst_n && edge_index >= 4 && edge_index < 256) begin
+      for (int p = 0; p < 4; p++)
+        if (rx_tready[p] === 1'b1)
+          fail($sformatf("rx%0d_tready high %0d cycles after the core reset, during the SRAM clear", p, edge_index));
+    end
+  end
+
+  // The slave takes the write address and data together
+  always @(posedge clk) begin
+    if (cfg_phase && cfg_rst_n) begin
+      if ((s_axil_awvalid && s_axil_awready) != (s_axil_wvalid && s_axil_wready))
+        fail($sformatf("write address handshake %b and data handshake %b in one cfg_clk edge",
+                       s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready));
     end
   end
 
@@ -330,6 +354,7 @@ module impairment_engine_tb;
 
     for (int i = 0; i < 3; i++) if (seed_window[p][i]) seed_window_count[p][i]++;
     d = m.draw();
+    pkt.uniform_draw = d.uniform;
     reorder_low = reorder_current[p];
     reorder_high = reorder_current[p];
     if (reorder_pending[p]) begin
@@ -704,6 +729,19 @@ module impairment_engine_tb;
         begin
           clocks(reset_hold_cycles);
           rst_n <= 1;
+        end
+      join_none
+    end else if (reset_on_handshake == 3) begin
+      // Low across one rising edge only, which scan mode lets through
+      fork
+        begin
+          clocks(reset_delay_cycles);
+          @(negedge clk);
+          rst_n = 0;
+          @(posedge clk);
+          reset_sample_cycle = cycle_count;
+          @(negedge clk);
+          rst_n = 1;
         end
       join_none
     end else if (reset_on_handshake == 2) begin
@@ -1093,10 +1131,191 @@ module impairment_engine_tb;
     check_idle_resources();
   endtask
 
-  // Sequences shared by several runs
+  // Sequences used by several runs
   function automatic void set_bench_seed(logic [31:0] seed);
     traffic_random = seed;
   endfunction
+
+  // Present a write's address and data some cfg_clk edges apart, with or without a read of the same address
+  task automatic split_write(logic [15:0] addr, logic [31:0] data, bit data_first, int apart, bit with_read,
+                             logic [31:0] mask = 32'hFFFF_FFFF);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit read_done;
+    bit read_data_done;
+    int edges;
+    int write_edge;
+    int read_edge;
+    int bresp;
+    int rresp;
+    logic [31:0] rdata;
+    address_done = 0;
+    data_done = 0;
+    response_done = 0;
+    read_done = !with_read;
+    read_data_done = !with_read;
+    write_edge = -1;
+    read_edge = -1;
+    edges = 0;
+    cfg_edge();
+    if (data_first) begin
+      s_axil_wdata <= data;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1;
+      // Unmapped address while AWVALID is low
+      s_axil_awaddr <= 16'h6000;
+    end else begin
+      s_axil_awaddr <= addr;
+      s_axil_awvalid <= 1;
+      s_axil_wdata <= ~data;
+    end
+    if (with_read) begin
+      s_axil_araddr <= addr;
+      s_axil_arvalid <= 1;
+    end
+    while (!(address_done && data_done && response_done && read_done && read_data_done)) begin
+      cfg_edge();
+      edges++;
+      if (s_axil_awvalid && s_axil_awready && !address_done) begin
+        address_done = 1;
+        write_edge = edges;
+        s_axil_awvalid <= 0;
+      end
+      if (s_axil_wvalid && s_axil_wready && !data_done) begin
+        data_done = 1;
+        s_axil_wvalid <= 0;
+      end
+      if (s_axil_arvalid && s_axil_arready && !read_done) begin
+        read_done = 1;
+        read_edge = edges;
+        s_axil_arvalid <= 0;
+      end
+      if (s_axil_bvalid && s_axil_bready && !response_done) begin
+        response_done = 1;
+        bresp = s_axil_bresp;
+      end
+      if (s_axil_rvalid && s_axil_rready && !read_data_done) begin
+        read_data_done = 1;
+        rresp = s_axil_rresp;
+        rdata = s_axil_rdata;
+      end
+      if (edges == apart) begin
+        if (data_first) begin
+          s_axil_awaddr <= addr;
+          s_axil_awvalid <= 1;
+        end else begin
+          s_axil_wdata <= data;
+          s_axil_wstrb <= 4'hF;
+          s_axil_wvalid <= 1;
+        end
+      end
+      if (edges > AXI_TIMEOUT) begin
+        fail($sformatf("write %h with %s first: not finished", addr, data_first ? "data" : "address"));
+        break;
+      end
+    end
+    s_axil_awvalid <= 0;
+    s_axil_wvalid <= 0;
+    s_axil_arvalid <= 0;
+    if (response_done && bresp != OKAY)
+      fail($sformatf("write %h with %s %0d edges first: response %0d", addr, data_first ? "data" : "address", apart, bresp));
+    if (with_read && read_done && address_done) begin
+      if (read_edge <= write_edge)
+        fail($sformatf("read %h taken at edge %0d, before the write that arrived first (edge %0d)", addr, read_edge,
+                       write_edge));
+      if (read_data_done && (rresp != OKAY || (rdata & mask) !== (data & mask)))
+        fail($sformatf("read %h behind a half presented write: response %0d data %h, expected %h", addr, rresp, rdata,
+                       data));
+    end
+  endtask
+
+  function automatic int jitter_amplitude(int index);
+    return (index * 511) / 63;
+  endfunction
+
+  // Seed that a generator step turns into the given value
+  function automatic logic [31:0] seed_before(logic [31:0] value);
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    x = value;
+    for (int i = 0; i < 7; i++) x = value ^ (x << 5);
+    y = x;
+    for (int i = 0; i < 2; i++) y = x ^ (y >> 17);
+    z = y;
+    for (int i = 0; i < 3; i++) z = y ^ (z << 13);
+    return z;
+  endfunction
+
+  // Uniform draws whose product u x (J + 1) lies within 4 of the next multiple of 2^16
+  task automatic rounding_edge_port(int p);
+    for (int f = 0; f < 64; f += 4) begin
+      int amplitude;
+      int found;
+      amplitude = jitter_amplitude(f);
+      found = 0;
+      for (int unsigned u = 0; u < 65536 && found < 3; u++) begin
+        nie_packet x;
+        nie_packet r;
+        logic [31:0] seed;
+        if ((u * (amplitude + 1)) % 65536 < 65532) continue;
+        found++;
+        seed = seed_before({16'h5A5A ^ u[15:0], u[15:0]});
+        if (xorshift(seed) !== {16'h5A5A ^ u[15:0], u[15:0]}) fail($sformatf("seed for draw %h not found", u));
+        write_seed(p, 2, seed);
+        clocks(4);
+        x = send(p, 100 + f, 16);
+        while (!x.decided) clocks(1);
+        if (x.uniform_draw != u) fail($sformatf("port %0d: draw %h, wanted %h", p, x.uniform_draw, u));
+        if (x.candidates != 1 || x.slot_low() != x.slot_high()) continue;
+        while ((edge_index - 4) % 4 != 0) clocks(1);
+        while ((edge_index - 4) / 4 < x.slot_low() - 16) clocks(4);
+        if ((edge_index - 4) / 4 != x.slot_low() - 16) continue;
+        r = send(p, 99, 16);
+        pair_jittered[p].push_back(x);
+        pair_reference[p].push_back(r);
+        while (!r.decided) clocks(1);
+        edge_checked[p]++;
+      end
+    end
+  endtask
+
+  // Send jittered packets and, in the slot each is predicted to take, a reference packet of another flow
+  task automatic jitter_port(int p, int count);
+    nie_packet waiting[$];
+    nie_packet planned[$];
+    int sent;
+    sent = 0;
+    while ((edge_index - 4) % 4 != 0) clocks(1);
+    while (sent < count || waiting.size() > 0 || planned.size() > 0) begin
+      longint slot;
+      slot = (edge_index - 4) / 4;
+      while (waiting.size() > 0 && waiting[0].decided) begin
+        nie_packet x;
+        int position;
+        bit taken;
+        x = waiting.pop_front();
+        if (x.candidates != 1 || x.fate[0].lost || x.slot_low() != x.slot_high() || x.slot_low() - 16 <= slot) continue;
+        position = planned.size();
+        taken = 0;
+        for (int i = 0; i < planned.size(); i++) begin
+          if (planned[i].slot_low() == x.slot_low()) taken = 1;
+          if (planned[i].slot_low() > x.slot_low() && position == planned.size()) position = i;
+        end
+        if (!taken) planned.insert(position, x);
+      end
+      while (planned.size() > 0 && planned[0].slot_low() - 16 < slot) void'(planned.pop_front());
+      if (planned.size() > 0 && planned[0].slot_low() - 16 == slot) begin
+        pair_jittered[p].push_back(planned.pop_front());
+        pair_reference[p].push_back(send(p, 99, 16));
+      end else if (sent < count && slot % 3 == 0) begin
+        waiting.push_back(send(p, 100 + sent % 64, 16));
+        sent++;
+      end
+      clocks(4);
+    end
+  endtask
 
   task automatic fates_setup();
     for (int p = 0; p < 4; p++) begin
@@ -1221,13 +1440,14 @@ module impairment_engine_tb;
   endtask
 
   task automatic run_fates();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 130000;
     bring_up();
     fates_setup();
     set_bench_seed(32'hFA7E_0001);
     fates_traffic(150, 0);
     burst_traffic(30);
     finish_checks();
+    jitter_phases();
   endtask
 
   task automatic run_backpressure();
@@ -1348,6 +1568,7 @@ module impairment_engine_tb;
   endtask
 
   task automatic run_core_reset();
+    int cut_count;
     logic [31:0] value;
     int resp;
     longint released;
@@ -1382,11 +1603,70 @@ module impairment_engine_tb;
                          req.taken_cycle, released, req.data));
       end
       while (rst_n !== 1'b1) clocks(1);
+
+      // The first access to a slice waits for its SRAM clear
+      if ((target / 4) % 2 == 0) begin
+        axi_read(slice_address(target % 4, STATUS), value, resp);
+        if (resp != OKAY || value[0] !== 1'b1)
+          fail($sformatf("slice %0d STATUS after core reset: response %0d data %h", target % 4, resp, value));
+      end else begin
+        axi_write(slice_address(target % 4, CTRL), 1, resp);
+        if (resp != OKAY) fail($sformatf("slice %0d CTRL write after core reset: response %0d", target % 4, resp));
+      end
+      if (edge_index < 256)
+        fail($sformatf("slice %0d answered %0d cycles after the core reset, before its 256-cycle SRAM clear",
+                       target % 4, edge_index));
       axi_read(slice_address(partition % 4, SEED0), value, resp);
       if (resp != OKAY || value !== SEED0_RESET)
         fail($sformatf("first read after core reset: response %0d data %h", resp, value));
       for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
     end
+    // Single-edge core resets in scan mode while an access is in flight
+    progress("single-edge core resets in scan mode with an access in flight");
+    cut_count = 0;
+    test_mode <= 1;
+    clocks(4);
+    for (int delay = 0; delay < 10; delay++)
+      for (int kind = 0; kind < 2; kind++) begin
+        longint response_cycle;
+        logic [15:0] addr;
+        addr = slice_address(delay % 4, REORDER_DELAY);
+        reset_delay_cycles = delay;
+        reset_sample_cycle = -1;
+        response_cycle = -1;
+        hold_rready = 1;
+        hold_bready = 1;
+        reset_on_handshake = 3;
+        fork
+          if (kind == 0) axi_read(addr, value, resp);
+          else axi_write(addr, 32'h33, resp);
+          begin
+            while (!((kind == 0) ? s_axil_rvalid : s_axil_bvalid)) @(posedge clk);
+            response_cycle = cycle_count;
+            clocks(30);
+            hold_rready = 0;
+            hold_bready = 0;
+          end
+        join
+        // A response already presented when the reset took effect stands; any other is SLVERR
+        if (reset_sample_cycle < 0) fail("scan-mode core reset not applied");
+        else if (response_cycle > reset_sample_cycle + 3 && (resp != SLVERR || (kind == 0 && value !== 0)))
+          fail($sformatf("%s %h, core reset %0d cycles after its handshake: response %0d data %h, not SLVERR and 0",
+                         (kind == 0) ? "read" : "write", addr, delay, resp, value));
+        else if (resp != SLVERR && resp != OKAY)
+          fail($sformatf("%s %h under a scan-mode core reset: response %0d", (kind == 0) ? "read" : "write", addr, resp));
+        if (resp == SLVERR) cut_count++;
+        clocks(8);
+      end
+    $display("scan-mode core resets: %0d of 20 accesses cut with SLVERR", cut_count);
+    if (cut_count < 10) fail($sformatf("only %0d of 20 accesses in flight at a scan-mode core reset were cut", cut_count));
+    test_mode <= 0;
+    clocks(4);
+    for (int p = 0; p < 4; p++) begin
+      write_ok(slice_address(p, REORDER_DELAY), 0);
+      write_ok(slice_address(p, CTRL), 1);
+    end
+
     core_traffic(40);
     finish_checks();
   endtask
@@ -1598,6 +1878,21 @@ module impairment_engine_tb;
       expect_read(16'h0004, 32'h0BAD_F00D, "SCRATCH read with a write in the same cycle");
     join
 
+    // Write address and data apart, and a read while a write is half presented
+    progress("presenting write address and data apart");
+    split_write(16'h0004, 32'h1111_AAAA, 1, 3, 0);
+    expect_read(16'h0004, 32'h1111_AAAA, "SCRATCH after a write with data first");
+    split_write(16'h0004, 32'h2222_BBBB, 0, 3, 0);
+    expect_read(16'h0004, 32'h2222_BBBB, "SCRATCH after a write with address first");
+    split_write(16'h0004, 32'h3333_CCCC, 1, 2, 1);
+    split_write(16'h0004, 32'h4444_DDDD, 0, 2, 1);
+    expect_read(16'h0004, 32'h4444_DDDD, "SCRATCH after a read behind a half presented write");
+    split_write(slice_address(1, REORDER_DELAY), 32'h0000_0077, 1, 4, 1, 32'h1FF);
+    split_write(slice_address(2, REORDER_DELAY), 32'h0000_0066, 0, 4, 1, 32'h1FF);
+    expect_read(slice_address(1, REORDER_DELAY), 32'h77, "REORDER_DELAY after a write with data first", 32'h1FF);
+    write_ok(slice_address(1, REORDER_DELAY), 0);
+    write_ok(slice_address(2, REORDER_DELAY), 0);
+
     // Profile, seed and reorder delay writes under traffic
     progress("writing profiles, seeds and reorder delays under traffic");
     for (int p = 0; p < 4; p++) begin
@@ -1651,6 +1946,7 @@ module impairment_engine_tb;
   endtask
 
   task automatic run_limits();
+    int empty_lengths[8] = '{16, 32, 48, 64, 80, 112, 128, 1504};
     watchdog_cycles = 60000;
     bring_up();
     write_profile(3, 53, make_profile(.delay(3), .good_to_bad(12000), .bad_to_good(20000), .loss_good(3000),
@@ -1674,6 +1970,14 @@ module impairment_engine_tb;
 
     for (int n = 0; n < 80; n++) void'(send(3, 53, (n % 2) ? 16 + random_range(1, 16) : random_range(4, 16)));
     for (int n = 0; n < 10; n++) void'(send(3, 53, 16));
+
+    // Last beat with tkeep all low after other beats
+    for (int p = 0; p < 4; p++)
+      foreach (empty_lengths[i]) begin
+        nie_packet pkt;
+        pkt = send(p, 56 + i % 2, empty_lengths[i], 4);
+        pkt.empty_last = 1;
+      end
     finish_checks();
   endtask
 
@@ -1688,16 +1992,24 @@ module impairment_engine_tb;
     for (int n = 1; n < 400; n++) void'(send(0, 60, 64));
     for (int n = 0; n < 57; n++) void'(send(0, 61 + n % 3, 64));
     for (int k = 0; k < 10; k++) void'(send(2, 120 + k, 64));
+    // Fill port 3's buffer so that beats wait at its input
+    write_profile(3, 64, make_profile(.delay(480)));
+    issue_bound[3] = 0;
+    for (int n = 0; n < 300; n++) void'(send(3, 64, 65));
+    issue_bound[3] = 1;
     duplicate_exhaustion(1, 20, 400);
     drain(30000);
+    if (rx_stall_cycles[3] == 0) fail("port 3: 65-byte packets at offset 480 never filled the buffer");
+    $display("port 3: ingress held %0d cycles with the buffer full", rx_stall_cycles[3]);
     for (int p = 0; p < 4; p++) check_counters(p);
     check_idle_resources();
   endtask
 
   task automatic run_wrap();
-    watchdog_cycles = 290000;
+    watchdog_cycles = 310000;
     bring_up();
     fates_setup();
+    for (int p = 0; p < 4; p++) write_profile(p, 70, make_profile(.delay(0), .jitter(480)));
     set_bench_seed(32'hA11E_0001);
     fates_traffic(40, 0);
     drain();
@@ -1710,7 +2022,80 @@ module impairment_engine_tb;
     progress("idle until the slot count nears 65536");
     while (edge_index - 4 < 4 * (65536 - 60)) clocks(256);
     fates_traffic(40, 0);
+
+    // Order clamp of one flow, with the timebase past 2^15 slots
+    progress("order clamp of a widely jittered flow past 2^15 slots");
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < 300; n++) void'(send(p, 70, 64, 20));
     finish_checks();
+  endtask
+
+  // Jitter over the whole amplitude range with exact predicted slots
+  task automatic jitter_phases();
+    int paired[4];
+    int triangular_paired[4];
+    int edge_paired[4];
+    progress("writing 65 profiles a port");
+    for (int p = 0; p < 4; p++) begin
+      write_seed(p, 2, 32'h7177_E500 + 3 * p);
+      write_profile(p, 99, make_profile(.delay(16)));
+      for (int f = 0; f < 64; f++)
+        write_profile(p, 100 + f, make_profile(.delay(20), .jitter(jitter_amplitude(f)), .triangular(f % 4 != 0)));
+    end
+    progress("jittered packets, each with a reference packet in its predicted slot");
+    fork
+      jitter_port(0, 3000);
+      jitter_port(1, 3000);
+      jitter_port(2, 3000);
+      jitter_port(3, 3000);
+    join
+    drain();
+    progress("uniform draws next to a rounding step of the jitter");
+    fork
+      rounding_edge_port(0);
+      rounding_edge_port(1);
+      rounding_edge_port(2);
+      rounding_edge_port(3);
+    join
+    finish_checks();
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d uniform packets at a rounding step paired with a reference", p, edge_checked[p]);
+      if (edge_checked[p] < 20) fail($sformatf("port %0d: only %0d packets at a rounding step paired", p, edge_checked[p]));
+    end
+
+    // A jittered packet leaves ahead of the later reference packet of its slot
+    for (int p = 0; p < 4; p++) begin
+      paired[p] = 0;
+      triangular_paired[p] = 0;
+      edge_paired[p] = 0;
+      for (int i = 0; i < pair_jittered[p].size(); i++) begin
+        nie_packet x;
+        nie_packet r;
+        int amplitude;
+        int unsigned u;
+        x = pair_jittered[p][i];
+        r = pair_reference[p][i];
+        if (r.candidates != 1 || r.slot_low() != r.slot_high() || r.slot_low() != x.slot_low()) continue;
+        paired[p]++;
+        if (x.copies_seen == 0 || r.copies_seen == 0) continue;
+        amplitude = jitter_amplitude(x.flow - 100);
+        u = x.uniform_draw;
+        if (x.egress_time >= r.egress_time)
+          fail($sformatf("port %0d slot %0d: reference seq %0d left before jittered seq %0d (u %h, J %0d, jitter %0d)", p,
+                         x.slot_low(), r.seq, x.seq, u, amplitude, x.fate[0].jitter));
+        if ((x.flow - 100) % 4 != 0) begin
+          triangular_paired[p]++;
+          // Product within 1/16 of the next jitter value
+          if (((((u >> 8) & 32'hFF) + (u & 32'hFF)) * (amplitude + 1)) % 512 >= 480) edge_paired[p]++;
+        end else if (((u & 32'hFFFF) * (amplitude + 1)) % 65536 >= 61440) begin
+          edge_paired[p]++;
+        end
+      end
+      $display("port %0d: %0d jittered packets paired with a reference, %0d triangular, %0d next to a rounding step", p,
+               paired[p], triangular_paired[p], edge_paired[p]);
+      if (paired[p] < 1000 || edge_paired[p] < 50)
+        fail($sformatf("port %0d: %0d jittered packets paired, %0d near a rounding step", p, paired[p], edge_paired[p]));
+    end
   endtask
 
   // Run selection

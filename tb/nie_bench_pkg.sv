@@ -10,6 +10,8 @@ package nie_bench_pkg;
     int          length;
     int          gap;
     bit          issue_bounded;
+    bit          empty_last;
+    int unsigned uniform_draw;
 
     bit          started;
     bit          decided;
@@ -37,6 +39,8 @@ package nie_bench_pkg;
       length = length_bytes;
       gap = idle_before;
       issue_bounded = bounded;
+      empty_last = 0;
+      uniform_draw = 0;
       started = 0;
       decided = 0;
       flushed = 0;
@@ -52,8 +56,13 @@ package nie_bench_pkg;
       counted = 0;
     endfunction
 
-    function int beats();
+    // Beats that carry bytes, then an optional last beat with tkeep all low
+    function int data_beats();
       return (length == 0) ? 1 : (length + 15) / 16;
+    endfunction
+
+    function int beats();
+      return data_beats() + ((empty_last && length > 0) ? 1 : 0);
     endfunction
 
     function logic [7:0] data_byte(int index);
@@ -78,8 +87,9 @@ package nie_bench_pkg;
 
     function logic [15:0] beat_keep(int beat);
       int valid;
-      if (beat < beats() - 1) return 16'hFFFF;
-      valid = length - 16 * (beats() - 1);
+      if (beat >= data_beats()) return 16'h0000;
+      if (beat < data_beats() - 1) return 16'hFFFF;
+      valid = length - 16 * (data_beats() - 1);
       return (valid >= 16) ? 16'hFFFF : 16'((32'd1 << valid) - 1);
     endfunction
 
