@@ -30,3 +30,5 @@ The records below explain each run that decided something.
      - ``s2-clock-gating.rst``: clock gating and the choice of ``STAGE_DEPTH``
    * - P4
      - ``p4-placement.rst``: placement with clock gates, spares and depth 16
+   * - C1
+     - ``c1-scan-and-reset.rst``: scan shift through every chain and the four-state reset check
