@@ -83,3 +83,64 @@ build/%/check_setup.log: build/%/global_place.odb flow/check_setup.tcl
 	    grep -E '^FAIL|^check:|not found' $@.new; mv $@.new $@; \
 	    if grep -qE '^\[WARNING STA-[0-9]+\].*not found' $@; then echo "check: a constraint matches nothing"; exit 1; fi; \
 	    exit $$status
+
+# Clock tree and repair at the slow and fast corners
+# The tree builder trades skew for slack unless -max_skew bounds it, and the
+# clock-pin slew limit of sign-off is 60 ps at the typical corner.
+CTS_ARGS = -max_skew 30 -max_sink_slew 50
+REPAIR_HOOK = tools/hooks/repair.tcl
+
+build/%/cts.stamp: stamp-always build/%/place.odb
+	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN))
+
+build/%/cts.odb: build/%/cts.stamp
+	$(layout_environment) CTS_ARGS='$(CTS_ARGS)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
+	    $(LAYOUT) flow/cts.tcl > build/$*/cts.log 2>&1 || { tail -20 build/$*/cts.log; exit 1; }
+	@grep -E '^cts:|^worst slack|^tns|^Design area' build/$*/cts.log
+
+# Global route, repair on the routes and antenna check
+build/%/global_route.stamp: stamp-always build/%/cts.odb
+	$(call content_stamp,build/$*/cts.odb flow/global_route.tcl $(REPAIR_HOOK),$(LAYER_ADJUSTMENT) $(HOLD_MARGIN))
+
+build/%/global_route.odb: build/%/global_route.stamp
+	$(layout_environment) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
+	    $(LAYOUT) flow/global_route.tcl > build/$*/global_route.log 2>&1 || { tail -20 build/$*/global_route.log; exit 1; }
+	@grep -E '^global_route:|^worst slack|^tns|^Design area|GRT-0096|GRT-0018|[Oo]verflow' build/$*/global_route.log | tail -20
+
+# Detailed route
+ROUTE_ARGS =
+
+build/%/route.stamp: stamp-always build/%/global_route.odb
+	$(call content_stamp,build/$*/global_route.odb flow/detail_route.tcl,$(ROUTE_ARGS))
+
+build/%/route.odb: build/%/route.stamp
+	$(layout_environment) ROUTE_ARGS='$(ROUTE_ARGS)' \
+	    $(LAYOUT) flow/detail_route.tcl > build/$*/route.log 2>&1 || { tail -20 build/$*/route.log; exit 1; }
+	@grep -E '^route:' build/$*/route.log
+
+# Timing ECO on the routed layout
+ECO_HOOK = tools/hooks/eco.tcl
+
+build/%/eco.stamp: stamp-always build/%/route.odb
+	$(call content_stamp,build/$*/route.odb flow/eco.tcl $(ECO_HOOK),$(HOLD_MARGIN))
+
+build/%/eco.odb: build/%/eco.stamp
+	$(layout_environment) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOOK=$(ECO_HOOK) \
+	    $(LAYOUT) flow/eco.tcl > build/$*/eco.log 2>&1 || { tail -20 build/$*/eco.log; exit 1; }
+	@grep -E '^eco:|^worst slack|^tns' build/$*/eco.log
+
+# Fill, final database and extracted timing
+build/%/final.stamp: stamp-always build/%/eco.odb
+	$(call content_stamp,build/$*/eco.odb flow/finish.tcl,)
+
+build/%/final.odb: build/%/final.stamp
+	$(layout_environment) $(LAYOUT) flow/finish.tcl > build/$*/finish.log 2>&1 || { tail -20 build/$*/finish.log; exit 1; }
+	@grep -E '^finish:|^worst slack|^tns|^Design area' build/$*/finish.log
+
+# Abstract and timing views of the routed partition, a session a corner
+build/%/final_views.log: build/%/final.odb flow/final_views.tcl
+	for corner in SS TT FF; do \
+	    $(layout_environment) CORNER=$$corner $(LAYOUT) flow/final_views.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
+	done
+	cat $@.SS $@.TT $@.FF > $@
+	@grep -E '^views:' $@
