@@ -5,6 +5,8 @@ all: $(addprefix picture-,impairment_slice release_scheduler impairment_engine)
 include tools/flow.mk
 
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 MUTANT_THREADS ?= 8
 export QT_QPA_PLATFORM = offscreen
 LEVELS = impairment_slice release_scheduler impairment_engine
@@ -41,14 +43,27 @@ impairment_engine_SCAN_CHAINS = 10 11
 # Spare cells beside the release-slot logic of the slice
 impairment_slice_SPARES_NEAR = u_control.*u_issue* u_control.*u_decision* u_control.*u_state*
 
+# Clock tree settings
+# Hold repair keeps 10 ps in hand for the top's tree and for flat timing.
+HOLD_MARGIN = 10
+
+# Routing settings
+# M5 and M6 alone cross the SRAM columns, so global routing keeps less of
+# them in hand than the platform's 0.25.
+LAYER_ADJUSTMENT = M2-M4 0.25 M5-M6 0.1
+
 # Stages of each level
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval global-place-$(level): build/$(level)/global_place.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/place.odb))
+$(foreach level,$(LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): build/$(level)/final.odb build/$(level)/final_views.log))
+$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval picture-$(level): doc/images/$(level).png))
 $(foreach level,$(LEVELS),$(eval check-floorplan-$(level): build/$(level)/check_floorplan.log))
-.PHONY: $(foreach stage,synth floorplan global-place place picture check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: $(foreach stage,synth floorplan global-place place cts route final gds picture check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
 
 # Picture of the placed level, drawn by OpenROAD and cut to 32 colours
 doc/images/%.png: build/%/place.odb flow/picture.tcl
@@ -85,7 +100,7 @@ model:
 # Lock, design and bench checks of every level, side by side
 test:
 	@pids=""; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level-test -j $(THREADS) > build/signoff-$$level-test.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level-test -j $(THREADS) > build/signoff-$$level-test.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do echo "test: $$level"; cat build/signoff-$$level-test.log; done; exit $$status
 
@@ -108,3 +123,38 @@ ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalen
 	$(MAKE) check-floorplan-bad check-clock-gate-bad
 
 .PHONY: all model test mutants early ci-flow check-floorplan-bad check-clock-gate-bad
+
+# Scan shift through every chain of each placed level
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/place.odb
+	tools/run_scan_shift.sh $* '$($*_SCAN_CHAINS)' '$($*_MACROS)' '$($*_BLOCKS)'
+scan-shift-impairment_engine: $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/place.odb)
+
+# A cut chain link and a clock gate held off in shift must fail the scan check
+scan-shift-bad: build/release_scheduler/place.odb
+	tools/run_scan_shift_bad.sh release_scheduler cut '$(release_scheduler_SCAN_CHAINS)' '$(release_scheduler_MACROS)'
+	tools/run_scan_shift_bad.sh release_scheduler gate '$(release_scheduler_SCAN_CHAINS)' '$(release_scheduler_MACROS)'
+
+# Control outputs known after reset, from an all-X start
+reset-x: $(addprefix reset-x-,$(LEVELS))
+$(addprefix reset-x-,$(LEVELS)): reset-x-%:
+	tools/run_reset_x.sh $*
+
+# A control output left without reset must fail the reset check
+reset-x-bad:
+	tools/run_reset_x_bad.sh impairment_engine tests/cases/reset_bvalid_unreset.patch
+	tools/run_reset_x_bad.sh impairment_slice tests/cases/reset_rx_tready_unreset.patch
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad reset-x $(addprefix reset-x-,$(LEVELS)) reset-x-bad
+
+# GDS of the routed level, merged from the platform's cell layouts
+# The platform ships no layout for the fakeram macros, so they stay black boxes.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+build/%/final.gds: build/%/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def build/$*/final.def --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$($*_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeram.*' --out $@ > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
+	@grep -E '^gds: [0-9]|ERROR|wrote' build/$*/gds.log

@@ -96,3 +96,13 @@ reason = "the partition has no reset synchronizer to bypass, and keeps the pin s
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
+reason = "registers are word-aligned, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata"]
+reason = "every scheduler register is read-only, so write data is never stored"

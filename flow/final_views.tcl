@@ -1,0 +1,18 @@
+# Partition views from the routed layout
+
+# Read the constraints without port drivers, as flow/write_views.tcl does
+set ::env(VIEW_WITHOUT_DRIVERS) 1
+set ::clock_tree_built 1
+source flow/load.tcl
+load_design $build/final.odb
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Write the abstract once, with the slow view
+if {$role eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$module.lef
+}
+write_timing_model -library_name ${module}_${role} -cell_name $module $build/${module}_${role}.lib
+
+# Report the insertion delay for the top's balancing
+report_clock_latency
+puts "views: mean clock arrival [mean_clock_arrival clk] at $role"
