@@ -32,3 +32,5 @@ The records below explain each run that decided something.
      - ``p4-placement.rst``: placement with clock gates, spares and depth 16
    * - C1
      - ``c1-scan-and-reset.rst``: scan shift through every chain and the four-state reset check
+   * - R1
+     - ``r1-partitions-routed.rst``: the partitions through routing and a whole sign-off

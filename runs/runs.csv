@@ -15,3 +15,5 @@ S2,2026-12-20,73787fa,impairment_slice,synthesis,,,,,,,,16744,,clock gating; STA
 P4,2026-12-20,90f7f84,impairment_slice,detailed placement,10.93,0,not timed,not routed,not run,18471,53,27981,5.85,STAGE_DEPTH 16; 279 clock gates; 62 spare cells
 P4,2026-12-20,90f7f84,release_scheduler,detailed placement,57.13,0,not timed,not routed,not run,11943,50,22859,5.27,109 clock gates
 P4,2026-12-20,90f7f84,impairment_engine,detailed placement,0.31,0,not timed,not routed,not run,172900,60,28409,5.01,163 inferred clock gates and the cfg_clk gate
+R1,2026-12-20,4356f22,impairment_slice,routed and signed off (whole run before the ECO),10.9,0,7.9,none,0,36144,55,31616,,sign-off slack; skew 72.7 ps; IR 0.32%; power 62.9 mW; ECO then passes clocks and electrical
+R1,2026-12-20,4356f22,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,59,20384,,sign-off slack; skew 35.0 ps; IR 0.34%; power 57.9 mW
