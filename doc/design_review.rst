@@ -130,7 +130,9 @@ Findings
        was never repaired.
      - ``scan_en`` stays free in the flow's constraints. Sign-off sets it in
        mode ``shift``.
-     - Sign-off timing of mode shift at the fast corner.
+     - Sign-off timing of mode shift at the fast corner: hold +7.9 ps in the
+       slice and +9.8 ps in the scheduler (run R1). The top is not routed
+       yet.
    * - DR-11
      - minor
      - A packet longer than 512 cells takes every cell before its
