@@ -9,6 +9,9 @@ the SLVT share. Slack at placement is measured with ideal clocks and wires
 estimated from placement. "not timed", "not routed" and "not run" mark what a
 run did not reach.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level, written by the sign-off command's ``--record`` option.
+
 The records below explain each run that decided something.
 
 .. list-table::
@@ -34,3 +37,5 @@ The records below explain each run that decided something.
      - ``c1-scan-and-reset.rst``: scan shift through every chain and the four-state reset check
    * - R1
      - ``r1-partitions-routed.rst``: the partitions through routing and a whole sign-off
+   * - R2
+     - ``r2-slice-signoff.rst``: whole sign-off of the slice's final layout

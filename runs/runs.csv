@@ -17,3 +17,4 @@ P4,2026-12-20,90f7f84,release_scheduler,detailed placement,57.13,0,not timed,not
 P4,2026-12-20,90f7f84,impairment_engine,detailed placement,0.31,0,not timed,not routed,not run,172900,60,28409,5.01,163 inferred clock gates and the cfg_clk gate
 R1,2026-12-20,4356f22,impairment_slice,routed and signed off (whole run before the ECO),10.9,0,7.9,none,0,36144,55,31616,,sign-off slack; skew 72.7 ps; IR 0.32%; power 62.9 mW; ECO then passes clocks and electrical
 R1,2026-12-20,4356f22,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,59,20384,,sign-off slack; skew 35.0 ps; IR 0.34%; power 57.9 mW
+R2,2026-12-20,74ff415,impairment_slice,whole sign-off of the final layout after the ECO,11.0,0,7.9,none,0,36144,55,31670,,26 checks pass; mutants 25 of 30 over its own modules open; skew 47.3 ps; port skew 29.6 ps; IR 0.40%; power 63.0 mW
