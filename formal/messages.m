@@ -93,7 +93,7 @@ var
   lag: Lag;
   granted: boolean;
 
--- Queue helpers
+-- Queue procedures
 
 procedure PushCell(var queue: CellQueue; cell: Cell);
 begin
@@ -199,7 +199,7 @@ begin
   grant_credits := grant_credits + 1;
 end;
 
--- Slice buffer helpers
+-- Slice buffer procedures
 
 procedure FreeCells(first: Cell);
 var cell: Cell;

@@ -127,7 +127,7 @@ var
   idle_wait: 0..WAITMAX;
   granted_this_turn: boolean;
 
--- Helpers
+-- Procedures
 
 function mod_wheel(x: rel_t): idx_t;
 begin

@@ -56,7 +56,7 @@ foreach port {0 1 2 3} {
     }
 }
 
-# Put each port's pins on the west edge in its band, the shared pins in the middle
+# Put each port's pins on the west edge in its band, the common pins in the middle
 set port_buses {desc_valid desc_slot desc_cell desc_length desc_flow desc_free desc_fifo_credit desc_entry_credit
                 grant_valid grant_cell grant_length grant_flow grant_free grant_credit}
 set shared_pins {}
