@@ -13,7 +13,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-layout_environment = MODULE=$* MACROS='$($*_MACROS)' BLOCKS='$($*_BLOCKS)' SDC=$(call sdc_of,$*)
+layout_environment = MODULE=$* MACROS='$($*_MACROS)' BLOCKS='$($*_BLOCKS)' SDC=$(call sdc_of,$*) ROUTING_LAYERS=$(call routing_layers_of,$*) CLOCK_LAYERS=$(call clock_layers_of,$*) PORT_HOLD_ALLOWANCE=$($*_PORT_HOLD_ALLOWANCE)
 
 .SECONDEXPANSION:
 .SECONDARY:
@@ -33,8 +33,8 @@ build/%/synth.v: build/%/synth.stamp
 	$(PYTHON) scripts/vt_share.py build/$*/synth.v > build/$*/synth_vt.rpt; status=$$?; cat build/$*/synth_vt.rpt; exit $$status
 
 # Floorplan, power grid and scan flops
-build/%/floorplan.stamp: stamp-always build/%/synth.v $$(foreach block,$$($$*_BLOCKS),build/$$(block)/views.log)
-	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_slow.lib),$($*_MACROS))
+build/%/floorplan.stamp: stamp-always build/%/synth.v $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final_views.log)
+	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef $(foreach role,slow typical fast,build/$(block)/$(block)_$(role).lib)),$($*_MACROS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(layout_environment) $(LAYOUT) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
@@ -57,16 +57,6 @@ build/%/place.odb: build/%/place.stamp
 	$(layout_environment) $(LAYOUT) flow/detail_place.tcl > build/$*/place.log 2>&1 || { tail -20 build/$*/place.log; exit 1; }
 	@grep -E '^worst slack|^tns|^Design area' build/$*/place.log
 	$(PYTHON) scripts/vt_share.py build/$*/place.v > build/$*/place_vt.rpt; status=$$?; cat build/$*/place_vt.rpt; exit $$status
-
-# Abstract and slow-corner timing view of a placed partition
-build/%/views.stamp: stamp-always build/%/place.odb
-	$(call content_stamp,build/$*/place.odb flow/write_views.tcl $(call sdc_of,$*),)
-
-build/%/views.log: build/%/views.stamp
-	for corner in SS TT FF; do \
-	    $(layout_environment) CORNER=$$corner $(LAYOUT) flow/write_views.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
-	done
-	cat $@.SS $@.TT $@.FF > $@
 
 # Equivalence of the globally placed netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links, so
@@ -91,7 +81,7 @@ CTS_ARGS = -max_skew 30 -max_sink_slew 50
 REPAIR_HOOK = tools/hooks/repair.tcl
 
 build/%/cts.stamp: stamp-always build/%/place.odb
-	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN))
+	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(wildcard flow/$*/clock_trunk.tcl) $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN) $($*_PORT_HOLD_ALLOWANCE))
 
 build/%/cts.odb: build/%/cts.stamp
 	$(layout_environment) CTS_ARGS='$(CTS_ARGS)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
@@ -100,7 +90,7 @@ build/%/cts.odb: build/%/cts.stamp
 
 # Global route, repair on the routes and antenna check
 build/%/global_route.stamp: stamp-always build/%/cts.odb
-	$(call content_stamp,build/$*/cts.odb flow/global_route.tcl $(REPAIR_HOOK),$(LAYER_ADJUSTMENT) $(HOLD_MARGIN))
+	$(call content_stamp,build/$*/cts.odb flow/global_route.tcl $(REPAIR_HOOK),$(LAYER_ADJUSTMENT) $(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE))
 
 build/%/global_route.odb: build/%/global_route.stamp
 	$(layout_environment) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
@@ -111,7 +101,7 @@ build/%/global_route.odb: build/%/global_route.stamp
 ROUTE_ARGS =
 
 build/%/route.stamp: stamp-always build/%/global_route.odb
-	$(call content_stamp,build/$*/global_route.odb flow/detail_route.tcl,$(ROUTE_ARGS))
+	$(call content_stamp,build/$*/global_route.odb flow/detail_route.tcl,$(ROUTE_ARGS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
 
 build/%/route.odb: build/%/route.stamp
 	$(layout_environment) ROUTE_ARGS='$(ROUTE_ARGS)' \
@@ -122,7 +112,7 @@ build/%/route.odb: build/%/route.stamp
 ECO_HOOK = tools/hooks/eco.tcl
 
 build/%/eco.stamp: stamp-always build/%/route.odb
-	$(call content_stamp,build/$*/route.odb flow/eco.tcl $(ECO_HOOK),$(HOLD_MARGIN))
+	$(call content_stamp,build/$*/route.odb flow/eco.tcl $(ECO_HOOK),$(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE))
 
 build/%/eco.odb: build/%/eco.stamp
 	$(layout_environment) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOOK=$(ECO_HOOK) \
@@ -138,9 +128,12 @@ build/%/final.odb: build/%/final.stamp
 	@grep -E '^finish:|^worst slack|^tns|^Design area' build/$*/finish.log
 
 # Abstract and timing views of the routed partition, a session a corner
-build/%/final_views.log: build/%/final.odb flow/final_views.tcl
+build/%/final_views.stamp: stamp-always build/%/final.odb
+	$(call content_stamp,build/$*/final.odb flow/load.tcl flow/final_views.tcl $(call sdc_of,$*),)
+
+build/%/final_views.log: build/%/final_views.stamp
 	for corner in SS TT FF; do \
-	    $(layout_environment) CORNER=$$corner $(LAYOUT) flow/final_views.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
+	    $(layout_environment) PORT_HOLD_ALLOWANCE= CORNER=$$corner $(LAYOUT) flow/final_views.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
 	done
 	cat $@.SS $@.TT $@.FF > $@
 	@grep -E '^views:' $@

@@ -7,7 +7,8 @@ level=$1
 chains=$2
 macros=${3:-}
 blocks=${4:-}
-netlist=${NETLIST:-build/$level/place.v}
+stage=${STAGE:-final}
+netlist=${NETLIST:-build/$level/$stage.v}
 out=${OUT:-build/scan/$level}
 threads=${THREADS:-1}
 time_limit=${TIME_LIMIT:-1800}
@@ -22,7 +23,7 @@ fail() {
 # Check the inputs
 [ -s "$netlist" ] || fail "netlist $netlist not found"
 for block in $blocks; do
-    [ -s "build/$block/place.v" ] || fail "netlist of black box $block not found"
+    [ -s "build/$block/$stage.v" ] || fail "netlist of black box $block not found"
 done
 rm -rf "$out"
 mkdir -p "$out"
@@ -33,7 +34,7 @@ python3 tests/scan/cell_variants.py --models "$models" --out "$out/cells" || fai
 # Trace the chains, and write empty modules for the black boxes
 stub_args=()
 for block in $blocks; do
-    stub_args+=(--stub "build/$block/place.v")
+    stub_args+=(--stub "build/$block/$stage.v")
 done
 # A given table checks the netlist against another trace, as the bad cases do.
 if [ -n "${TABLE:-}" ]; then
