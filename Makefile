@@ -44,10 +44,19 @@ impairment_engine_SCAN_CHAINS = 10 11
 impairment_slice_SPARES_NEAR = u_control.*u_issue* u_control.*u_decision* u_control.*u_state*
 
 # Clock tree settings
-# Hold repair keeps 10 ps in hand for the top's tree and for flat timing.
+# Hold repair keeps 10 ps in hand for the top's tree and for flat timing, and
+# 15 ps more on the slice's ingress ports, which the top's pins drive straight.
 HOLD_MARGIN = 10
+impairment_slice_PORT_HOLD_ALLOWANCE = 15
 
 # Routing settings
+# Partitions route on M2 to M6, below the top's M7. The top's clock nets
+# keep to M4 and above, so that the trunk's long runs get the thicker layers.
+ROUTING_LAYERS = M2-M6
+impairment_engine_ROUTING_LAYERS = M2-M7
+impairment_engine_CLOCK_LAYERS = M4-M7
+routing_layers_of = $(or $($(1)_ROUTING_LAYERS),$(ROUTING_LAYERS))
+clock_layers_of = $(or $($(1)_CLOCK_LAYERS),$(call routing_layers_of,$(1)))
 # M5 and M6 alone cross the SRAM columns, so global routing keeps less of
 # them in hand than the platform's 0.25.
 LAYER_ADJUSTMENT = M2-M4 0.25 M5-M6 0.1
@@ -124,14 +133,14 @@ ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalen
 
 .PHONY: all model test mutants early ci-flow check-floorplan-bad check-clock-gate-bad
 
-# Scan shift through every chain of each placed level
+# Scan shift through every chain of each routed level
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
-$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/place.odb
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/final.odb
 	tools/run_scan_shift.sh $* '$($*_SCAN_CHAINS)' '$($*_MACROS)' '$($*_BLOCKS)'
-scan-shift-impairment_engine: $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/place.odb)
+scan-shift-impairment_engine: $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final.odb)
 
 # A cut chain link and a clock gate held off in shift must fail the scan check
-scan-shift-bad: build/release_scheduler/place.odb
+scan-shift-bad: build/release_scheduler/final.odb
 	tools/run_scan_shift_bad.sh release_scheduler cut '$(release_scheduler_SCAN_CHAINS)' '$(release_scheduler_MACROS)'
 	tools/run_scan_shift_bad.sh release_scheduler gate '$(release_scheduler_SCAN_CHAINS)' '$(release_scheduler_MACROS)'
 
@@ -147,14 +156,25 @@ reset-x-bad:
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad reset-x $(addprefix reset-x-,$(LEVELS)) reset-x-bad
 
+# Bump feed points of the engine grid for sign-off's IR analysis
+bump-sources: build/impairment_engine/floorplan.odb scripts/bump_sources.tcl
+	ODB=build/impairment_engine/floorplan.odb OUT=signoff/impairment_engine.bumps.toml $(LAYOUT) scripts/bump_sources.tcl > build/impairment_engine/bump_sources.log 2>&1 || { tail build/impairment_engine/bump_sources.log; exit 1; }
+	@grep '^bump_sources:' build/impairment_engine/bump_sources.log
+	@git diff --quiet -- signoff/impairment_engine.bumps.toml || echo "bump-sources: signoff/impairment_engine.bumps.toml changed, commit it"
+
+.PHONY: bump-sources
+
 # GDS of the routed level, merged from the platform's cell layouts
 # The platform ships no layout for the fakeram macros, so they stay black boxes.
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-build/%/final.gds: build/%/final.odb scripts/def_to_gds.py
+# A level with partitions takes their GDS in whole.
+build/%/final.gds: build/%/final.odb scripts/def_to_gds.py $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds)
 	$(PYTHON_EXE) scripts/def_to_gds.py --def build/$*/final.def --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,$($*_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
+	    $(foreach block,$($*_BLOCKS),--lef build/$(block)/$(block).lef) \
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    $(foreach block,$($*_BLOCKS),--block-gds build/$(block)/final.gds) \
 	    --allow-empty 'fakeram.*' --out $@ > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
 	@grep -E '^gds: [0-9]|ERROR|wrote' build/$*/gds.log

@@ -5,7 +5,7 @@ source flow/load_corners.tcl
 load_design $build/global_route.odb
 
 # Route on the global route's guides
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 read_guides $build/global_route.guide
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ROUTE_ARGS)
 

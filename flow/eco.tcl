@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source flow/load_corners.tcl
 load_design $build/route.odb
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set rules $platform/rcx_patterns.rules
 
 # Time the extracted routes

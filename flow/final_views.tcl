@@ -1,6 +1,7 @@
 # Partition views from the routed layout
 
-# Read the constraints without port drivers, as flow/write_views.tcl does
+# Read the constraints without port drivers, which the timing view would
+# otherwise count into every arc
 set ::env(VIEW_WITHOUT_DRIVERS) 1
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 source flow/load_corners.tcl
 load_design $build/cts.odb
 
-# Route on M2 to M6, keeping capacity in hand for detailed routing
-set_routing_layers -signal M2-M6 -clock M2-M6
+# Route on the level's layers, keeping capacity in hand for detailed routing
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -14,10 +14,13 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
+foreach block $::env(BLOCKS) {
+    read_lef build/$block/$block.lef
+}
 
 # Read each corner under its own name
 # Repair after the tree times the slow and fast corners in one session. Views
-# are never written from such a session (flow/write_views.tcl reads one).
+# are never written from such a session (flow/final_views.tcl reads one).
 define_corners {*}[lmap corner $corners { dict get $role_of $corner }]
 foreach corner $corners {
     set role [dict get $role_of $corner]
@@ -29,6 +32,9 @@ foreach corner $corners {
     }
     foreach macro $::env(MACROS) {
         read_liberty -corner $role $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $::env(BLOCKS) {
+        read_liberty -corner $role build/$block/${block}_${role}.lib
     }
 }
 

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", action="append", default=[], help="cell layouts")
+    parser.add_argument("--block-gds", action="append", default=[], help="layouts of hardened blocks")
     parser.add_argument("--allow-empty", default="", help="pattern of cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -57,6 +58,15 @@ def main():
     for path in args.gds:
         layout.read(path)
         print(f"gds: merged {path}")
+
+    # Fill the blocks from their own layouts
+    # Cells that a block shares with this level, standard cells and vias, are
+    # kept as they are rather than drawn twice.
+    block_options = kdb.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
+    for path in args.block_gds:
+        layout.read(path, block_options)
+        print(f"gds: merged block {path}")
 
     # Keep the top's tree alone
     result = kdb.Layout()

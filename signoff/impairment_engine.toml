@@ -1,4 +1,4 @@
-include = "signoff/impairment_engine.limits.toml"
+include = ["signoff/impairment_engine.limits.toml", "signoff/impairment_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -50,6 +50,14 @@ set core_clock [at_mean_arrival clk]
 set rx_inputs [get_ports {rx_tvalid rx_tdata rx_tkeep rx_tlast rx_tid}]
 set_input_delay {*}$core_clock -max 410 $rx_inputs
 set_input_delay {*}$core_clock -min 0 $rx_inputs
+
+# Keep hold room for the top's clock skew in the layout's repair
+# The rx ports reach the ingress registers straight from the top's pins, where
+# the top has no room for a hold buffer, so the layout pads these paths here.
+# Sign-off reads this file without the variable and times the budget above.
+if {[info exists ::env(PORT_HOLD_ALLOWANCE)] && $::env(PORT_HOLD_ALLOWANCE) ne ""} {
+    set_input_delay {*}$core_clock -min -$::env(PORT_HOLD_ALLOWANCE) $rx_inputs
+}
 set_output_delay {*}$core_clock -max 380 [get_ports rx_tready]
 set_output_delay {*}$core_clock -min 0 [get_ports rx_tready]
 

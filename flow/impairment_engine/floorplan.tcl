@@ -116,5 +116,5 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.2f [lindex
 # Bring the clock in at the foot of the trunk east of the slices
 place_pin -pin_name clk -layer M5 -location [list [expr {$slice_east + 6.0}] 0] -force_to_die_boundary
 
-# Route signals on M2 to M7
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route on the level's layers
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
