@@ -467,6 +467,15 @@ the current turn's enqueue.
 Slice data path
 ~~~~~~~~~~~~~~~
 
+Each beat that moves at ``rx`` is held in a register for one cycle before it
+enters the staging FIFO, and ``rx_tready`` is decided from registers and
+this cycle's handshake alone. The ports then drive nothing but that register
+and the ready decision, which their 410 ps budget leaves room for after the
+top's clock skew. The FIFO keeps one entry for the beat in the register, and
+a packet's first beat is taken no sooner than three cycles after the last
+first beat, which only slows packets of one or two beats (the scheduler
+takes one descriptor a port a slot in any case).
+
 .. list-table::
    :header-rows: 1
 
@@ -485,7 +494,7 @@ Slice data path
 
 The link SRAM sees three accesses in four cycles at line rate (one
 read-modify-write and one reader read), and four at most with a discard
-walk. A packet's last beat reaches ``done_valid`` 4 to 7 cycles later, and a
+walk. A packet's last beat at ``rx`` reaches ``done_valid`` 5 to 8 cycles later, and a
 grant at the slice's port reaches ``eg_valid`` 4 or 5 cycles later.
 
 Slice control
@@ -567,7 +576,7 @@ registers and counters). They meet on these signals, all on ``clk``:
    * - ``first_valid``, ``first_flow``
      - data path
      - 1, 8
-     - Pulse in the cycle in which a packet's first beat moves at ``rx``
+     - Pulse in the cycle after a packet's first beat moves at ``rx``
    * - ``packet_room``
      - control
      - 1
@@ -590,7 +599,8 @@ registers and counters). They meet on these signals, all on ``clk``:
    * - ``rx_packet_event``, ``tx_packet_event``
      - data path
      - 1, 1
-     - Pulses for ``RX_PACKETS`` (last beat moved at ``rx``) and
+     - Pulses for ``RX_PACKETS`` (last beat moved at ``rx`` in the cycle
+       before) and
        ``TX_PACKETS`` (last beat sent at ``eg``)
    * - ``free_cells``
      - data path

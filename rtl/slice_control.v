@@ -80,6 +80,8 @@ module slice_control (
     end
 
     // Register the first beat, read its profile in the next cycle
+    // The first beat reaches here a cycle after it moved at the port, so its
+    // arrival slot is the slot of the last cycle.
     reg        first_pending;
     reg [7:0]  first_flow_q;
     reg [30:0] first_arrival;
@@ -98,7 +100,7 @@ module slice_control (
         end else begin
             first_pending <= first_valid;
             first_flow_q <= first_flow;
-            first_arrival <= timebase[32:2];
+            first_arrival <= now_slot;
             load_pending <= first_pending;
             load_flow <= first_flow_q;
             load_arrival <= first_arrival;

@@ -43,33 +43,66 @@ module slice_ingress_fifo #(
     integer byte_index;
     integer entry;
 
+    // Register each accepted beat before the FIFO
+    // The ports arrive late in the cycle, so nothing but this register and
+    // the ready decision sees them. A beat enters the FIFO one cycle after
+    // it moves at the port.
+    wire        accept = rx_tvalid & rx_tready;
+    reg         beat_valid;
+    reg         beat_first;
+    reg [127:0] beat_data;
+    reg [15:0]  beat_keep;
+    reg         beat_last;
+    reg [7:0]   beat_id;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            beat_first <= ~in_packet;
+            beat_data <= rx_tdata;
+            beat_keep <= rx_tkeep;
+            beat_last <= rx_tlast;
+            beat_id <= rx_tid;
+        end
+    end
+
     // Count the valid bytes of the beat
     always @* begin
         keep_bytes = 5'd0;
         for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
-            keep_bytes = keep_bytes + {4'd0, rx_tkeep[byte_index]};
+            keep_bytes = keep_bytes + {4'd0, beat_keep[byte_index]};
         end
     end
 
-    wire push = rx_tvalid & rx_tready;
+    wire push = beat_valid;
 
-    assign first_valid = push & ~in_packet;
-    assign first_flow = rx_tid;
-    assign rx_packet_event = push & rx_tlast;
+    assign first_valid = push & beat_first;
+    assign first_flow = beat_id;
+    assign rx_packet_event = push & beat_last;
 
     assign head_valid = count != 5'd0;
     assign head_data = entry_data[read_index];
 
-    // Decide the next ready from this cycle's push only
+    // Decide the next ready from registers, then pick by this cycle's accept
+    // A beat accepted now and the registered beat both still need an entry.
     // The pop is left out to keep the path short, which costs one entry.
+    // A first beat is never taken within two cycles of the last first beat,
+    // so that packet_room is always seen after the control has counted the
+    // previous packet.
     wire [4:0] count_pushed = count + {4'd0, push};
-    wire       room = count_pushed < DEPTH;
-    wire       next_first = push ? rx_tlast : ~in_packet;
-
-    // A first beat never follows a first beat, so that packet_room is
-    // always seen after the control has counted the previous packet.
+    wire       room_idle = count_pushed < DEPTH;
+    wire       room_accept = count_pushed < DEPTH - 5'd1;
     wire       start_ok = enable & packet_room & ~first_valid;
-    wire       ready_next = ready & room & (~next_first | start_ok);
+    wire       ready_idle = ready & room_idle & (in_packet | start_ok);
+    wire       ready_accept = ready & room_accept & (~rx_tlast | (in_packet & start_ok));
+    wire       ready_next = accept ? ready_accept : ready_idle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -77,7 +110,7 @@ module slice_ingress_fifo #(
             in_packet <= 1'b0;
         end else begin
             rx_tready <= ready_next;
-            if (push) begin
+            if (accept) begin
                 in_packet <= ~rx_tlast;
             end
         end
@@ -93,8 +126,8 @@ module slice_ingress_fifo #(
             end
             write_index <= {INDEX_WIDTH{1'b0}};
         end else if (push) begin
-            entry_data[write_index] <= rx_tdata;
-            entry_last[write_index] <= rx_tlast;
+            entry_data[write_index] <= beat_data;
+            entry_last[write_index] <= beat_last;
             entry_bytes[write_index] <= keep_bytes;
             if (write_index == LAST_INDEX) begin
                 write_index <= {INDEX_WIDTH{1'b0}};
@@ -123,7 +156,7 @@ module slice_ingress_fifo #(
         end else begin
             read_index <= head_next;
             count <= count_next;
-            head_last <= bypass ? rx_tlast : entry_last[head_next];
+            head_last <= bypass ? beat_last : entry_last[head_next];
             head_bytes <= bypass ? keep_bytes : entry_bytes[head_next];
         end
     end
