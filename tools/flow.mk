@@ -34,7 +34,7 @@ build/%/synth.v: build/%/synth.stamp
 
 # Floorplan, power grid and scan flops
 build/%/floorplan.stamp: stamp-always build/%/synth.v $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final_views.log)
-	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(wildcard flow/$*/*.tcl) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef $(foreach role,slow typical fast,build/$(block)/$(block)_$(role).lib)),$($*_MACROS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
+	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(filter-out %/clock_trunk.tcl,$(wildcard flow/$*/*.tcl)) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef $(foreach role,slow typical fast,build/$(block)/$(block)_$(role).lib)),$($*_MACROS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(layout_environment) $(LAYOUT) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
