@@ -58,6 +58,24 @@ passes one distribution register for each partition and one for the top's own
 logic, so every level leaves reset in the same cycle. Every other flop has a
 synchronous reset, taken from these registers only.
 
+The clock enters at the south edge, 6 um east of the slices, and runs north
+as a trunk in the channel east of the slices, with a BUFx12 station level
+with each slice's clock pin (the middle of its east edge). The scheduler's
+branch leaves the station south of its pin and runs east through repeaters
+every 50 um. The top's own tree, built by the tree builder from the top's
+registers and clock gates alone, hangs on the trunk's root. Each partition
+and the top's tree are fed through a chain of delay buffers, sized by
+``flow/impairment_engine/clock_trunk.tcl`` so that the registers inside each
+partition (its clock pin's arrival plus the insertion delay that its timing
+views report, 300 ps for a slice and 150 ps for the scheduler at the slow
+corner) and the top's own registers see the clock together at the slow
+corner. The slices are aimed 20 ps ahead of the top, because their ingress
+ports are short hold paths, OCV costs them about 15 ps more at the top than
+inside the slice at the fast corner, and the wires of the trunk make the far
+slices relatively later there. The total insertion is about 530 ps at
+the slow corner, so 5% OCV on two such paths costs a boundary path about
+50 ps, which the partition budgets leave room for.
+
 Every partition and the top keep a timebase counter that is 0 in the first
 cycle in which their ``rst_n`` input is high, so all counters agree. The slot
 is the counter without its two low bits (31 bits kept). Phase

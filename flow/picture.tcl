@@ -13,7 +13,7 @@ foreach macro $::env(MACROS) {
 foreach block $::env(BLOCKS) {
     read_lef build/$block/$block.lef
 }
-read_def build/$module/place.def
+read_def build/$module/final.def
 
 # Drop the power grid and its pins from this session so that cells and macros show
 foreach net [[ord::get_db_block] getNets] {

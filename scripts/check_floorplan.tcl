@@ -60,10 +60,14 @@ set core [odb::new_Rect $core_left $core_bottom $core_right $core_top]
 set partition [expr {$module ne "impairment_engine"}]
 
 # Utilization of cells, taps and macros over the core
+# Fillers are left out, since a routed level has every row filled.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -82,7 +86,11 @@ if {$partition && ($utilization < 47.0 || $utilization > 57.0)} {
 
 # Routing layers from the flow's settings, and the layers in use
 set expected_top [expr {$partition ? "M6" : "M7"}]
+# The flow passes a level's layers in ROUTING_LAYERS, or its floorplan names them.
 set settings [read [open flow/$module/floorplan.tcl]]
+if {[info exists ::env(ROUTING_LAYERS)] && $::env(ROUTING_LAYERS) ne ""} {
+    set settings "set_routing_layers -signal $::env(ROUTING_LAYERS)"
+}
 if {![regexp -line {^set_routing_layers -signal M([0-9])-M([0-9])} $settings -> low high]} {
     fail "flow/$module/floorplan.tcl sets no signal routing layers"
 } elseif {"M$high" ne $expected_top} {

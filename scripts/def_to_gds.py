@@ -59,14 +59,35 @@ def main():
         layout.read(path)
         print(f"gds: merged {path}")
 
-    # Fill the blocks from their own layouts
+    errors = 0
+
+    # Replace each block's abstract with its own layout
     # Cells that a block shares with this level, standard cells and vias, are
-    # kept as they are rather than drawn twice.
+    # kept as they are rather than drawn twice, so the abstract is renamed out
+    # of the way and its instances moved to the block's cell.
     block_options = kdb.LoadLayoutOptions()
     block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
     for path in args.block_gds:
+        probe = kdb.Layout()
+        probe.read(path)
+        name = probe.top_cell().name
+        abstract = layout.cell(name)
+        if abstract is not None:
+            abstract.name = name + "_abstract"
         layout.read(path, block_options)
-        print(f"gds: merged block {path}")
+        block = layout.cell(name)
+        if block is None or block.is_empty():
+            print(f"gds: ERROR block {name} has no layout in {path}")
+            errors += 1
+            continue
+        if abstract is not None:
+            moved = 0
+            for instance in list(layout.cell(args.top).each_inst()):
+                if instance.cell_index == abstract.cell_index():
+                    instance.cell_index = block.cell_index()
+                    moved += 1
+            layout.delete_cell(abstract.cell_index())
+            print(f"gds: merged block {path}, {moved} instances of {name}")
 
     # Keep the top's tree alone
     result = kdb.Layout()
@@ -74,7 +95,6 @@ def main():
     top = result.create_cell(args.top)
     top.copy_tree(layout.cell(args.top))
 
-    errors = 0
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     for cell in result.each_cell():
         if cell.is_empty():

@@ -7,10 +7,15 @@ from collections import Counter
 
 SLVT_LIMIT = 0.35
 
+# Count logic cells only: fillers and taps carry no logic and no threshold
+# choice, and a routed netlist holds hundreds of thousands of fillers.
+PHYSICAL = re.compile(r"FILLER|TAPCELL|DECAP")
+
 counts = Counter()
 for path in sys.argv[1:]:
     for match in re.finditer(r"^\s*(\w+)_ASAP7_75t_(R|L|SL|SRAM)\s", open(path).read(), re.M):
-        counts[match.group(2)] += 1
+        if not PHYSICAL.match(match.group(1)):
+            counts[match.group(2)] += 1
 
 total = sum(counts.values())
 if total == 0:

@@ -172,17 +172,17 @@ proc measure {scene corner} {
     return $result
 }
 
-# Aim each slice's registers 8 ps ahead of the top's
-# A slice's ingress registers sit at its west end, far from its clock pin, so
-# they see the clock later than the slice's mean. The ports straight into them
-# have hold room for 15 ps of skew from the slice's own repair, but the
-# trunk's wires make the far slices up to 11 ps later at the fast corner than
-# at the slow one. Their setup has about 22 ps to spare at the slow corner.
-# The scheduler has no such port and is aimed level.
+# Aim each slice's registers 20 ps ahead of the top's
+# A slice's ingress ports drive its input registers straight from the top's
+# pins, so they are short hold paths. The slice's own repair keeps 15 ps of
+# room on them, but at the fast corner OCV on the two clock paths takes about
+# 15 ps more than inside the slice, and the trunk's wires make the far slices
+# up to 11 ps later there than at the slow corner. The ports' setup has over
+# 100 ps to spare. The scheduler has no such port and is aimed level.
 set lead {}
 foreach partition $partitions {
     set name [lindex $partition 0]
-    dict set lead $name [expr {[string match u_slice_* $name] ? 8.0 : 0.0}]
+    dict set lead $name [expr {[string match u_slice_* $name] ? 20.0 : 0.0}]
 }
 proc aimed {arrivals} {
     dict for {name arrival} $arrivals {
