@@ -189,6 +189,8 @@ module impairment_engine_tb;
   longint       tready_low_at[4] = '{default: LONG_AGO};
   nie_packet    previous_packet[4];
   nie_packet    expect_copy[4];
+  int           expect_late[4] = '{default: 0};
+  int           expect_far[4] = '{default: -1};
   longint       tx_beats_moved[4] = '{default: 0};
   int unsigned  tx_count[4] = '{default: 0};
   int           max_latency = -1000;
@@ -1096,7 +1098,9 @@ module impairment_engine_tb;
       expect_read(slice_address(p, FREE_CELLS), CELLS, $sformatf("slice %0d FREE_CELLS", p));
       expect_read(slice_address(p, FREE_DESCRIPTORS), DESCRIPTORS, $sformatf("slice %0d FREE_DESCRIPTORS", p));
       expect_read(scheduler_address(p, SCHEDULER_FREE), DESCRIPTORS, $sformatf("scheduler port %0d FREE_DESCRIPTORS", p));
-      expect_read(scheduler_address(p, LATE_DESCRIPTORS), 0, $sformatf("scheduler port %0d LATE_DESCRIPTORS", p));
+      expect_read(scheduler_address(p, LATE_DESCRIPTORS), expect_late[p], $sformatf("scheduler port %0d LATE_DESCRIPTORS", p));
+      if (expect_far[p] >= 0)
+        expect_read(scheduler_address(p, FAR_DESCRIPTORS), expect_far[p], $sformatf("scheduler port %0d FAR_DESCRIPTORS", p));
     end
   endtask
 
@@ -1550,7 +1554,13 @@ module impairment_engine_tb;
       fail($sformatf("lone packet after the burst: latency %0d", lone.egress_time - 4 * lone.slot_high()));
     $display("far packet slot %0d left at %0d, lone packet slot %0d latency %0d", late.slot_low(), late.egress_time,
              lone.slot_low(), lone.egress_time - 4 * lone.slot_low());
+    for (int p = 0; p < 4; p++) begin
+      read_ok(scheduler_address(p, FAR_DESCRIPTORS), far_count);
+      progress($sformatf("scheduler port %0d: %0d far descriptors", p, far_count));
+    end
     for (int p = 0; p < 4; p++) check_counters(p);
+    // Count port 3's far descriptor once, however long it waits
+    expect_far[3] = 1;
     check_idle_resources();
     if (model[0].saturated_packets == 0) fail("no offset reached the saturation");
   endtask
