@@ -76,7 +76,8 @@
       "+test=config",
       "+test=limits",
       "+test=slot_lists",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=far_held"
     ]
   },
   "spec": "doc/specification.rst",

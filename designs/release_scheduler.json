@@ -69,7 +69,8 @@
       "+test=config",
       "+test=limits",
       "+test=slot_lists",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=far_held"
     ],
     "instance": "dut.u_scheduler"
   },

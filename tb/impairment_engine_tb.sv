@@ -189,8 +189,12 @@ module impairment_engine_tb;
   longint       tready_low_at[4] = '{default: LONG_AGO};
   nie_packet    previous_packet[4];
   nie_packet    expect_copy[4];
+  int           copy_behind[4] = '{default: 0};
+  longint       copy_behind_slot[4];
+  int           copy_splits[4] = '{default: 0};
   int           expect_late[4] = '{default: 0};
   int           expect_far[4] = '{default: -1};
+  nie_packet    stalled[4][$];
   longint       tx_beats_moved[4] = '{default: 0};
   int unsigned  tx_count[4] = '{default: 0};
   int           max_latency = -1000;
@@ -313,6 +317,7 @@ module impairment_engine_tb;
       tready_low_at[p] = LONG_AGO;
       previous_packet[p] = null;
       expect_copy[p] = null;
+      copy_behind[p] = 0;
       tx_count[p] = 0;
       rx_count[p] = 0;
     end
@@ -473,6 +478,7 @@ module impairment_engine_tb;
     nie_packet c;
     c = expect_copy[p];
     expect_copy[p] = null;
+    copy_behind[p] = 0;
     if (c == null) return;
     if (c.copies_low() == 2)
       fail($sformatf("port %0d seq %0d: duplicate copy did not follow the original", p, c.seq));
@@ -559,6 +565,12 @@ module impairment_engine_tb;
     if (expect_copy[p] != null) begin
       if (expect_copy[p] == pkt) begin
         expect_copy[p] = null;
+        if (copy_behind[p] > 0) begin
+          copy_splits[p]++;
+          progress($sformatf("port %0d seq %0d: late copy left behind %0d packets of slot %0d", p, pkt.seq,
+                             copy_behind[p], copy_behind_slot[p]));
+        end
+        copy_behind[p] = 0;
         pkt.copies_seen++;
         if (first_time < 4 * pkt.slot_low())
           fail($sformatf("port %0d seq %0d: copy left at %0d before slot %0d starts", p, pkt.seq, first_time,
@@ -570,7 +582,14 @@ module impairment_engine_tb;
         previous_packet[p] = pkt;
         return;
       end
-      close_expected_copy(p);
+      // A late copy joins the next slot that the releaser takes, behind the entries already there
+      if (expect_copy[p].late_allowed && pkt.flow != expect_copy[p].flow && pkt.candidates == 1 &&
+          pkt.slot_low() == pkt.slot_high() && (copy_behind[p] == 0 || pkt.slot_low() == copy_behind_slot[p])) begin
+        copy_behind[p]++;
+        copy_behind_slot[p] = pkt.slot_low();
+      end else begin
+        close_expected_copy(p);
+      end
     end
 
     if (pkt.copies_seen >= pkt.copies_high()) begin
@@ -608,10 +627,12 @@ module impairment_engine_tb;
         if (first_time - 4 * high > max_latency) max_latency = int'(first_time - 4 * high);
       end
     end
-    if (previous_packet[p] != null && previous_packet[p] != pkt && previous_packet[p].slot_low() > high)
+    if (previous_packet[p] != null && previous_packet[p] != pkt && !pkt.late_allowed &&
+        previous_packet[p].slot_low() > high)
       fail($sformatf("port %0d: seq %0d of slot %0d..%0d left after seq %0d of slot %0d..%0d", p, pkt.seq, low, high,
                      previous_packet[p].seq, previous_packet[p].slot_low(), previous_packet[p].slot_high()));
-    if (previous_packet[p] != null && previous_packet[p] != pkt && pkt.candidates == 1 &&
+    if (previous_packet[p] != null && previous_packet[p] != pkt && pkt.candidates == 1 && !pkt.late_allowed &&
+        !previous_packet[p].late_allowed &&
         previous_packet[p].candidates == 1 && low == high &&
         previous_packet[p].slot_low() == previous_packet[p].slot_high()) begin
       if (low < previous_packet[p].slot_low())
@@ -626,7 +647,10 @@ module impairment_engine_tb;
     pkt.uncontended = uncontended;
     if (low == high) exact_packets++;
     if (pkt.candidates == 2) two_profile_packets++;
-    if (pkt.copies_high() == 2) expect_copy[p] = pkt;
+    if (pkt.copies_high() == 2) begin
+      expect_copy[p] = pkt;
+      copy_behind[p] = 0;
+    end
     if (pkt.candidates == 2 && pkt.fate[0].duplicated == pkt.fate[1].duplicated) begin
       bit fits;
       fits = 0;
@@ -1385,6 +1409,53 @@ module impairment_engine_tb;
     tx_mode[p] = 0;
   endtask
 
+  function automatic longint slot_now();
+    return (edge_index - 4) / 4;
+  endfunction
+
+  // Wait for the edge that starts a slot. A packet queued at that edge moves its first beat in the slot.
+  task automatic wait_slot(longint slot);
+    while (edge_index - 4 < 4 * slot) clocks(1);
+  endtask
+
+  function automatic longint exact_slot(nie_packet pkt);
+    if (pkt.candidates != 1 || pkt.fate[0].lost || pkt.slot_low() != pkt.slot_high()) return -1;
+    return pkt.slot_low();
+  endfunction
+
+  // Compare each port's descriptor credits in the slice with the free entries in the scheduler
+  task automatic compare_free_descriptors(string when);
+    logic [31:0] credits;
+    logic [31:0] entries;
+    for (int p = 0; p < 4; p++) begin
+      read_ok(slice_address(p, FREE_DESCRIPTORS), credits);
+      read_ok(scheduler_address(p, SCHEDULER_FREE), entries);
+      progress($sformatf("%s: port %0d holds %0d descriptor credits, the scheduler %0d free entries", when, p, credits,
+                         entries));
+      if (credits !== entries)
+        fail($sformatf("%s: slice %0d FREE_DESCRIPTORS %0d, scheduler port %0d FREE_DESCRIPTORS %0d", when, p, credits,
+                       p, entries));
+    end
+  endtask
+
+  // Hold port p's egress and put twelve packets in one slot, where the releaser then stops
+  task automatic stall_port(int p, longint start);
+    tx_mode[p] = 2;
+    wait_slot(start);
+    for (int i = 0; i < 12; i++) stalled[p].push_back(send(p, 110 + i, 64));
+  endtask
+
+  function automatic longint stalled_slot(int p);
+    longint slot;
+    slot = exact_slot(stalled[p][0]);
+    foreach (stalled[p][i])
+      if (exact_slot(stalled[p][i]) != slot || slot < 0) begin
+        fail($sformatf("port %0d: stalled packet seq %0d not in slot %0d", p, stalled[p][i].seq, slot));
+        return -1;
+      end
+    return slot;
+  endfunction
+
   // Runs
   task automatic run_workload();
     int lengths[9] = '{64, 65, 97, 129, 1500, 64, 65, 97, 129};
@@ -2040,6 +2111,167 @@ module impairment_engine_tb;
     finish_checks();
   endtask
 
+  // Runs on a releaser that lags, and on descriptors held behind a far one
+  task automatic run_far_held();
+    nie_packet due_packet[4];
+    nie_packet later_packet[4];
+    nie_packet list[$];
+    nie_packet far_packet;
+    nie_packet held[$];
+    nie_packet same_slot[$];
+    longint stall_slot[4];
+    longint due_slot[4];
+    longint later_slot[4];
+    longint start;
+    longint list_slot;
+    longint send_slot;
+    int held_fifo;
+    int held_descriptors;
+    int held_flows[6] = '{82, 82, 83, 82, 83, 82};
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    bring_up();
+
+    // Stop two releasers for about a wheel turn
+    progress("stopping the releasers of ports 0 and 2 with their egress held");
+    for (int i = 0; i < 12; i++)
+      for (int p = 0; p < 4; p += 2) write_profile(p, 110 + i, make_profile(.delay(30 - i)));
+    start = slot_now() + 20;
+    while ((start + 30) % 512 != 400) start++;
+    stall_port(0, start);
+    stall_port(2, start + 78);
+    wait_slot(start + 78 + 30 + 16);
+    foreach (stall_slot[p]) stall_slot[p] = -1;
+    for (int p = 0; p < 4; p += 2) stall_slot[p] = stalled_slot(p);
+    progress($sformatf("port 0 stopped at slot %0d, port 2 at slot %0d", stall_slot[0], stall_slot[2]));
+    compare_free_descriptors("releasers stopped");
+    for (int p = 1; p < 4; p += 2) begin
+      read_ok(scheduler_address(p, SCHEDULER_FREE), value);
+      if (value != DESCRIPTORS) fail($sformatf("scheduler port %0d FREE_DESCRIPTORS %0d while idle", p, value));
+    end
+    for (int p = 0; p < 4; p += 2) begin
+      read_ok(scheduler_address(p, SCHEDULER_FREE), value);
+      if (value >= DESCRIPTORS) fail($sformatf("scheduler port %0d FREE_DESCRIPTORS %0d with its egress held", p, value));
+    end
+
+    // Place a due slot in a wheel group below the releaser's on port 0, and low in the releaser's own group on port 2
+    due_slot[0] = stall_slot[0] - stall_slot[0] % 512 + 512 + 353;
+    later_slot[0] = stall_slot[0] - stall_slot[0] % 512 + 512 + 374;
+    due_slot[2] = stall_slot[2] - stall_slot[2] % 16 + 512 + 5;
+    later_slot[2] = stall_slot[2] + 520;
+    if (stall_slot[0] % 512 < 384 || stall_slot[2] % 16 < 6 || stall_slot[2] % 512 < 464)
+      fail($sformatf("stall slots %0d and %0d do not lie where the wheel search is tested", stall_slot[0], stall_slot[2]));
+    send_slot = slot_now() + 150;
+    for (int p = 0; p < 4; p += 2) begin
+      write_profile(p, 122, make_profile(.delay(due_slot[p] - send_slot)));
+      write_profile(p, 123, make_profile(.delay(later_slot[p] - send_slot - 1)));
+    end
+    if (slot_now() >= send_slot) fail("profiles written too late for the planned slots");
+    wait_slot(send_slot);
+    for (int p = 0; p < 4; p += 2) due_packet[p] = send(p, 122, 64);
+    wait_slot(send_slot + 1);
+    for (int p = 0; p < 4; p += 2) later_packet[p] = send(p, 123, 64);
+    while (!later_packet[0].decided || !later_packet[2].decided) clocks(1);
+    for (int p = 0; p < 4; p += 2)
+      if (exact_slot(due_packet[p]) != due_slot[p] || exact_slot(later_packet[p]) != later_slot[p])
+        fail($sformatf("port %0d: packets placed in slots %0d and %0d, planned %0d and %0d", p,
+                       exact_slot(due_packet[p]), exact_slot(later_packet[p]), due_slot[p], later_slot[p]));
+
+    // Release egress once both slots are due
+    wait_slot(stall_slot[0] + 490);
+    progress($sformatf("port 0: egress released %0d slots after its releaser stopped", slot_now() - stall_slot[0]));
+    tx_mode[0] = 0;
+    wait_slot(stall_slot[2] + 506);
+    progress($sformatf("port 2: egress released %0d slots after its releaser stopped", slot_now() - stall_slot[2]));
+    tx_mode[2] = 0;
+    drain(8000);
+    for (int p = 0; p < 4; p += 2)
+      if (due_packet[p].copies_seen == 0 || later_packet[p].copies_seen == 0 ||
+          due_packet[p].egress_time >= later_packet[p].egress_time)
+        fail($sformatf("port %0d: slot %0d left at %0d, slot %0d at %0d", p, due_slot[p], due_packet[p].egress_time,
+                       later_slot[p], later_packet[p].egress_time));
+    expect_far[0] = 0;
+    expect_far[2] = 1;
+
+    // Hold descriptors behind a far one while the releaser works through a long list
+    progress("ports 1 and 3: a far descriptor with descriptors held behind it");
+    for (int p = 1; p < 4; p += 2) begin
+      write_profile(p, 80, make_profile(.delay(400)));
+      write_profile(p, 81, make_profile(.delay(500)));
+    end
+    write_profile(3, 82, make_profile(.delay(20), .duplicate_prob(65535)));
+    write_profile(3, 83, make_profile(.delay(20)));
+    write_profile(3, 84, make_profile(.delay(360)));
+    for (int k = 0; k < 7; k++) write_profile(1, 85 + k, make_profile(.delay(143 - k)));
+    start = slot_now() + 4;
+    wait_slot(start);
+    list.push_back(send(3, 80, 64));
+    list.push_back(send(1, 80, 64));
+    while (!list[0].decided || !list[1].decided) clocks(1);
+    list_slot = exact_slot(list[0]);
+    for (int p = 1; p < 4; p += 2) write_profile(p, 80, make_profile(.delay(10)));
+    for (int n = 0; n < 160; n++)
+      for (int p = 1; p < 4; p += 2) list.push_back(send(p, 80, 64));
+    for (int n = 0; n < 40; n++) void'(send(3, 84, 64));
+    wait_ingress();
+    foreach (list[i])
+      if (exact_slot(list[i]) != list_slot) fail($sformatf("port %0d seq %0d not in the list of slot %0d", list[i].port,
+                                                           list[i].seq, list_slot));
+    wait_slot(list_slot + 20);
+    far_packet = send(3, 81, 64);
+    void'(send(1, 81, 64));
+    issue_bound[3] = 0;
+    foreach (held_flows[i]) begin
+      nie_packet pkt;
+      pkt = send(3, held_flows[i], 64);
+      pkt.late_allowed = 1;
+      held.push_back(pkt);
+    end
+    issue_bound[3] = 1;
+
+    // Give port 1's held descriptors one slot, which the releaser reaches while they are enqueued. A later
+    // packet of each flow catches one that waits a wheel turn.
+    for (int k = 0; k < 7; k++) begin
+      nie_packet pkt;
+      pkt = send(1, 85 + k, 64);
+      pkt.late_allowed = 1;
+      same_slot.push_back(pkt);
+    end
+    while (!held[$].decided || !same_slot[$].decided) clocks(1);
+    foreach (same_slot[i])
+      if (exact_slot(same_slot[i]) != list_slot + 164)
+        fail($sformatf("port 1 seq %0d in slot %0d, planned %0d", same_slot[i].seq, exact_slot(same_slot[i]),
+                       list_slot + 164));
+    wait_slot(list_slot + 200);
+    for (int k = 0; k < 7; k++) void'(send(1, 85 + k, 64));
+
+    // Count the descriptors held in the input FIFO, 7 behind the far one with both copies of a duplicate or neither
+    held_fifo = 7;
+    held_descriptors = 0;
+    foreach (held[i]) begin
+      int copies;
+      copies = held[i].copies_low();
+      if (copies > held_fifo) break;
+      held_fifo -= copies;
+      held_descriptors += copies;
+    end
+    progress($sformatf("far packet in slot %0d, %0d descriptors held behind it", exact_slot(far_packet), held_descriptors));
+    if (exact_slot(far_packet) - list_slot < 512) fail("port 3: the far packet lies within 512 slots of the releaser");
+    drain(8000);
+    read_ok(scheduler_address(1, LATE_DESCRIPTORS), value);
+    progress($sformatf("port 1: %0d of the 7 descriptors of slot %0d were late", value, list_slot + 164));
+    if (value == 0 || value > 7)
+      fail($sformatf("port 1: %0d late descriptors, expected 1 to 7", value));
+    expect_late[1] = value;
+    expect_far[1] = 1;
+    expect_far[3] = 1;
+    expect_late[3] = held_descriptors;
+    for (int p = 0; p < 4; p++) check_counters(p);
+    check_idle_resources();
+    $display("port 3: %0d late copies left behind another slot's packets", copy_splits[3]);
+    if (copy_splits[3] == 0) fail("port 3: no late copy of a duplicate left in the slot after its original");
+  endtask
+
   // Jitter over the whole amplitude range with exact predicted slots
   task automatic jitter_phases();
     int paired[4];
@@ -2147,6 +2379,7 @@ module impairment_engine_tb;
       "limits":       run_limits();
       "slot_lists":   run_slot_lists();
       "wrap":         run_wrap();
+      "far_held":     run_far_held();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -30,6 +30,7 @@ package nie_bench_pkg;
     longint      egress_time;
     bit          uncontended;
     bit          counted;
+    bit          late_allowed;
 
     function new(int port_number, int flow_id, int sequence_number, int length_bytes, int idle_before,
                  bit bounded);
@@ -54,6 +55,7 @@ package nie_bench_pkg;
       egress_time = 0;
       uncontended = 0;
       counted = 0;
+      late_allowed = 0;
     endfunction
 
     // Beats that carry bytes, then an optional last beat with tkeep all low
