@@ -1456,6 +1456,43 @@ module impairment_engine_tb;
     return slot;
   endfunction
 
+  // Take all 512 descriptors of every port with egress held. Duplicates save cells. The releaser stops at the
+  // single packets' slot, every other slot lies within 512 slots of it, and the last single packets take the
+  // credits left one at a time.
+  task automatic exhaust_descriptors(string when);
+    int quiet;
+    logic [31:0] credits;
+    for (int p = 0; p < 4; p++) begin
+      write_profile(p, 124, make_profile(.delay(300), .duplicate_prob(65535)));
+      write_profile(p, 125, make_profile(.delay(40), .duplicate_prob(65535)));
+      write_profile(p, 126, make_profile(.delay(30)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      tx_mode[p] = 2;
+      issue_bound[p] = 0;
+      for (int n = 0; n < 100; n++) void'(send(p, 124, 64));
+      for (int n = 0; n < 12; n++) void'(send(p, 126, 64));
+      for (int n = 0; n < 145; n++) void'(send(p, 125, 64));
+      for (int n = 0; n < 30; n++) void'(send(p, 126, 64));
+      issue_bound[p] = 1;
+    end
+    quiet = 0;
+    while (quiet < 200) begin
+      longint beats_before;
+      beats_before = rx_beats_moved[0] + rx_beats_moved[1] + rx_beats_moved[2] + rx_beats_moved[3];
+      clocks(10);
+      quiet = (rx_beats_moved[0] + rx_beats_moved[1] + rx_beats_moved[2] + rx_beats_moved[3] == beats_before) ?
+              quiet + 10 : 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_ok(slice_address(p, FREE_DESCRIPTORS), credits);
+      if (credits != 0 || rx_queue[p].size() == 0)
+        fail($sformatf("%s: port %0d stopped with %0d descriptor credits and %0d packets waiting", when, p, credits,
+                       rx_queue[p].size()));
+    end
+    compare_free_descriptors(when);
+  endtask
+
   // Runs
   task automatic run_workload();
     int lengths[9] = '{64, 65, 97, 129, 1500, 64, 65, 97, 129};
@@ -1747,6 +1784,19 @@ module impairment_engine_tb;
       write_ok(slice_address(p, REORDER_DELAY), 0);
       write_ok(slice_address(p, CTRL), 1);
     end
+
+    // Reset with every descriptor entry taken, then take all 512 again
+    progress("core reset with every descriptor of every port taken");
+    exhaust_descriptors("before the core reset");
+    rst_n <= 0;
+    clocks(12);
+    rst_n <= 1;
+    clocks(2);
+    wait_ready();
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
+    exhaust_descriptors("after the core reset");
+    for (int p = 0; p < 4; p++) tx_mode[p] = 0;
+    drain();
 
     core_traffic(40);
     finish_checks();
