@@ -2099,6 +2099,13 @@ module impairment_engine_tb;
 
     for (int n = 0; n < 40; n++) void'(send(2, 54 + n % 2, 1500));
 
+    // Lose packets back to back, so that a discard waits while a long one frees its cells
+    write_profile(2, 58, make_profile(.delay(3), .loss_good(65535)));
+    for (int n = 0; n < 6; n++) begin
+      void'(send(2, 58, 1500));
+      for (int k = 0; k < 3; k++) void'(send(2, 58, 64 + 64 * k));
+    end
+
     for (int n = 0; n < 80; n++) void'(send(3, 53, (n % 2) ? 16 + random_range(1, 16) : random_range(4, 16)));
     for (int n = 0; n < 10; n++) void'(send(3, 53, 16));
 
