@@ -156,6 +156,47 @@ reset-x-bad:
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad reset-x $(addprefix reset-x-,$(LEVELS)) reset-x-bad
 
+# Flat timing of the top across both levels, in every mode and corner
+FLAT_TIMING_JOBS ?= 2
+flat-timing:
+	TOP=impairment_engine OUT=build/flat_timing JOBS=$(FLAT_TIMING_JOBS) THREADS=$(THREADS) scripts/flat_timing.sh
+
+# A SPEF read at an instance that does not exist, and a level left without its SPEF, must fail flat timing
+flat_timing_bad = TOP=impairment_engine MODE=func CORNER=SS OUT=build/flat_timing/bad/$(1) MUTATION=tests/cases/flat_timing_$(1).tcl \
+    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/bad/$(1).log 2>&1
+flat-timing-bad:
+	@mkdir -p build/flat_timing/bad
+	@if $(call flat_timing_bad,bad_path); then \
+	    cat build/flat_timing/bad/bad_path.log; echo "flat-timing-bad: a SPEF at a missing instance passed"; exit 1; fi
+	@grep "path instance 'u_missing' not found" build/flat_timing/bad/bad_path.log || \
+	    { tail build/flat_timing/bad/bad_path.log; echo "flat-timing-bad: bad_path failed for another reason"; exit 1; }
+	@if $(call flat_timing_bad,no_spef); then \
+	    cat build/flat_timing/bad/no_spef.log; echo "flat-timing-bad: a level without its SPEF passed"; exit 1; fi
+	@grep '^FAIL: u_scheduler: [0-9]* unannotated drivers' build/flat_timing/bad/no_spef.log || \
+	    { tail build/flat_timing/bad/no_spef.log; echo "flat-timing-bad: no_spef failed for another reason"; exit 1; }
+	@echo "flat-timing-bad: both bad cases fail as they should"
+
+# Whole-engine static IR, the top's drop and each partition's within 3% a rail
+IR_TOP_REPORT ?= build/signoff/impairment_engine/report.json
+IR_PARTITION_REPORTS ?= build/signoff/impairment_slice/report.json build/signoff/release_scheduler/report.json
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(IR_TOP_REPORT) $(IR_PARTITION_REPORTS) --out build/ir_sum
+
+# A top over its share and a top without its VSS figure must fail the IR sum
+ir-sum-bad:
+	@mkdir -p build/ir_sum
+	@if $(PYTHON) scripts/ir_sum.py tests/cases/ir_top_over_limit.json $(IR_PARTITION_REPORTS) --out build/ir_sum/over_limit \
+	    > build/ir_sum/over_limit.log 2>&1; then cat build/ir_sum/over_limit.log; echo "ir-sum-bad: a drop over 3% passed"; exit 1; fi
+	@grep '^FAIL: .* over 3%' build/ir_sum/over_limit.log || \
+	    { cat build/ir_sum/over_limit.log; echo "ir-sum-bad: over_limit failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/ir_sum.py tests/cases/ir_top_missing_rail.json $(IR_PARTITION_REPORTS) --out build/ir_sum/missing_rail \
+	    > build/ir_sum/missing_rail.log 2>&1; then cat build/ir_sum/missing_rail.log; echo "ir-sum-bad: a missing VSS figure passed"; exit 1; fi
+	@grep '^FAIL: .*no drop/VSS item' build/ir_sum/missing_rail.log || \
+	    { cat build/ir_sum/missing_rail.log; echo "ir-sum-bad: missing_rail failed for another reason"; exit 1; }
+	@echo "ir-sum-bad: both bad cases fail as they should"
+
+.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad
+
 # SLVT share of each routed level
 vt-share: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	@status=0; for level in $(LEVELS); do \
@@ -183,7 +224,7 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(i
 	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) > build/signoff-$$level.log 2>&1 || status=1; \
 	    tail -2 build/signoff-$$level.log; \
 	done; \
-	for check in flat-timing ir-sum scan-shift reset-x vt-share check-floorplan-final; do \
+	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
 	    echo "signoff: $$check"; $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -365,8 +365,18 @@ up, at (396, 176) um, and its halo spans 376 to 416 um across and 156 to
 The scheduler holds 12 macros of 16.72 x 42 um in four bands, one a port,
 and about 3,900 um2 of cells, so it is 138.24 x 176.04 um, against the east
 edge at mid-height. Its pins are on its west edge, ordered by port from south
-to north. The final outline is derived again from the measured partition
-sizes at RTL freeze.
+to north.
+
+At RTL freeze the outline was derived again from the partitions as built
+(run R3 and run T2). The slice's floorplan holds 18,248 um2 of cells, taps
+and macros in a core of 35,151 um2, which is 52%, so the slice stays 361.8 x
+99.9 um, and the die stays 660 x 440 um (290,400 um2, a ratio of exactly
+3:2). The channels between slices are 12 um wide, and the keep-out's halo
+spans 376 to 416 um across and 156 to 196 um up, 60% across and 40% up,
+12.2 um east of the slices. The scheduler's floorplan holds 11,817 um2 in a
+core of 23,662 um2, which is 50%. It keeps its height, which its four bands
+of SRAMs set, and a 52% scheduler would save only 7 um of it. This outline is
+the one that the floorplan check holds every level to.
 
 Stations
 ~~~~~~~~
@@ -618,8 +628,7 @@ registers and counters). They meet on these signals, all on ``clk``:
      - data path
      - 1, 1
      - Pulses for ``RX_PACKETS`` (last beat moved at ``rx`` in the cycle
-       before) and
-       ``TX_PACKETS`` (last beat sent at ``eg``)
+       before) and ``TX_PACKETS`` (last beat sent at ``eg``)
    * - ``free_cells``
      - data path
      - 10
@@ -629,3 +638,12 @@ An oversize packet goes through the control's queue like any other, so that
 packets keep their order, but takes no draws and no descriptor. The
 configuration bus, the descriptor bus and its credits go straight from the
 slice's ports to ``slice_control``.
+
+RTL freeze
+----------
+
+The RTL of every level is frozen at commit 359a8e6, after the first full pass
+of every level through routing and sign-off, whose last finding (the slice's
+ingress register) it carries. The outline above joins the targets at the same
+commit. From then on an RTL change needs a reason from a report, a review or
+a failing test, stated in its commit message.

@@ -39,3 +39,7 @@ The records below explain each run that decided something.
      - ``r1-partitions-routed.rst``: the partitions through routing and a whole sign-off
    * - R2
      - ``r2-slice-signoff.rst``: whole sign-off of the slice's final layout
+   * - R3
+     - ``r3-slice-ingress-register.rst``: the slice with its ingress register, rebuilt and signed off
+   * - T1, T2
+     - ``t1-top-clock-and-route.rst``: the top's clock trunk, routing and GDS

@@ -18,3 +18,6 @@ P4,2026-12-20,90f7f84,impairment_engine,detailed placement,0.31,0,not timed,not 
 R1,2026-12-20,4356f22,impairment_slice,routed and signed off (whole run before the ECO),10.9,0,7.9,none,0,36144,55,31616,,sign-off slack; skew 72.7 ps; IR 0.32%; power 62.9 mW; ECO then passes clocks and electrical
 R1,2026-12-20,4356f22,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,59,20384,,sign-off slack; skew 35.0 ps; IR 0.34%; power 57.9 mW
 R2,2026-12-20,74ff415,impairment_slice,whole sign-off of the final layout after the ECO,11.0,0,7.9,none,0,36144,55,31670,,26 checks pass; mutants 25 of 30 over its own modules open; skew 47.3 ps; port skew 29.6 ps; IR 0.40%; power 63.0 mW
+R3,2026-12-20,aebe96c,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,ingress register (RTL 359a8e6) and 15 ps of hold room on the ingress ports; sign-off slack; IR 0.37%; mutants 25 of 30 open
+T1,2026-12-20,178e8cd,impairment_engine,routed (flow extraction),47.96,0,-1.04,none,0,290400,61,,,trunk with slices 8 ps ahead of the top's registers; hold short at u_slice_3/rx_tdata[17] at FF
+T2,2026-12-20,aebe96c,impairment_engine,routed to GDS (flow extraction),42.26,0,4.07,none,0,290400,61,23060,16.2,slices 20 ps ahead; 3124 hold buffers at global route and ECO; 629 port buffers taken off nets to partition pins

@@ -2,15 +2,30 @@ name,figure,value
 impairment_slice,bench_cycles,6677
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
-impairment_slice,cell_area_um2,5463.99
+impairment_slice,cell_area_um2,5603.65
 impairment_slice,core_area_um2,35151.2
 impairment_slice,die_area_um2,36143.8
 impairment_slice,excepted_endpoints,0
 impairment_slice,exceptions,2
-impairment_slice,hold_slack_ns,0.007911
+impairment_slice,hold_slack_ns,0.008241
 impairment_slice,period_ns,0.909
-impairment_slice,power_mw,62.9806
-impairment_slice,setup_slack_ns,0.011033
-impairment_slice,synth_cells,19711
-impairment_slice,timed_endpoints,38120
-impairment_slice,wire_length_um,527305
+impairment_slice,power_mw,63.3989
+impairment_slice,setup_slack_ns,0.02255
+impairment_slice,synth_cells,19336
+impairment_slice,timed_endpoints,38750
+impairment_slice,wire_length_um,543842
+release_scheduler,bench_cycles,6677
+release_scheduler,bench_port_gbps,140.8
+release_scheduler,bench_release_latency_cycles,13
+release_scheduler,cell_area_um2,3557.42
+release_scheduler,core_area_um2,20403.4
+release_scheduler,die_area_um2,24335.8
+release_scheduler,excepted_endpoints,0
+release_scheduler,exceptions,2
+release_scheduler,hold_slack_ns,0.009801
+release_scheduler,period_ns,0.909
+release_scheduler,power_mw,57.8904
+release_scheduler,setup_slack_ns,0.056479
+release_scheduler,synth_cells,17325
+release_scheduler,timed_endpoints,24616
+release_scheduler,wire_length_um,214338

@@ -109,3 +109,14 @@ reason = "test_mode bypasses both reset_sync instances, so in scan the tester dr
 
 [power]
 workload = "test=workload"
+
+# AXI4-Lite inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "a write always sets the whole register, as the interface specification states, so the strobes select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
+reason = "the engine has no secure or privileged registers, so the protection type of an access changes nothing"
