@@ -2156,15 +2156,26 @@ module impairment_engine_tb;
     drain();
     for (int p = 0; p < 4; p++) check_counters(p);
 
-    // Cross the wrap of the 16-bit descriptor slot
-    progress("idle until the slot count nears 65536");
-    while (edge_index - 4 < 4 * (65536 - 60)) clocks(256);
+    // Cross the wrap of the 16-bit descriptor slot. Port 0 drops every packet meanwhile, so that LOST_PACKETS
+    // carries past 16 bits.
+    progress("idle until the slot count nears 65536, port 0 dropping every packet");
+    write_profile(0, 71, make_profile(.delay(0), .loss_good(65535)));
+    while (edge_index - 4 < 4 * (65536 - 60)) begin
+      while (rx_queue[0].size() < 128 && slot_now() + rx_queue[0].size() < 65536 - 100) void'(send(0, 71, 16));
+      clocks(256);
+    end
     fates_traffic(40, 0);
 
     // Order clamp of one flow, with the timebase past 2^15 slots
     progress("order clamp of a widely jittered flow past 2^15 slots");
     for (int p = 0; p < 4; p++)
       for (int n = 0; n < 300; n++) void'(send(p, 70, 64, 20));
+    wait_ingress();
+    progress($sformatf("port 0: %0d packets lost, topping up past 65536", model[0].lost_packets));
+    while (model[0].lost_packets < 65536 + 64) begin
+      if (rx_queue[0].size() < 128) void'(send(0, 71, 16));
+      else clocks(64);
+    end
     finish_checks();
   endtask
 
