@@ -30,10 +30,31 @@ def main():
 
     # Tie the test enable of a clock gate that clocks scan flops low
     if args.fault == "gate":
-        clocks = set(re.findall(r"\.CLK\(([^)]*)\)", " ".join(flop.group(2) for flop in chained)))
+        clocks = set(name.strip() for name in re.findall(r"\.CLK\(([^)]*)\)", " ".join(flop.group(2) for flop in chained)))
+
+        # Follow clock buffers, which a routed netlist has below each gate
+        buffered = {}
+        for buffer in re.finditer(r"BUFx\w*_ASAP7_75t_\w+ \S+ +\(([^;]*)\);", text):
+            source = re.search(r"\.A\(([^)]*)\)", buffer.group(1))
+            sink = re.search(r"\.Y\(([^)]*)\)", buffer.group(1))
+            if source and sink:
+                buffered.setdefault(source.group(1).strip(), []).append(sink.group(1).strip())
+
+        def reaches_flop(net):
+            seen = set()
+            waiting = [net]
+            while waiting:
+                current = waiting.pop()
+                if current in clocks:
+                    return True
+                if current not in seen:
+                    seen.add(current)
+                    waiting.extend(buffered.get(current, []))
+            return False
+
         for gate in re.finditer(r"ICGx\d\w*_ASAP7_75t_\w+ (\S+) +\(([^;]*)\);", text):
             output = re.search(r"\.GCLK\(([^)]*)\)", gate.group(2))
-            if output and output.group(1) in clocks:
+            if output and reaches_flop(output.group(1).strip()):
                 body = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", gate.group(0))
                 text = text[:gate.start()] + body + text[gate.end():]
                 print(f"case: test enable of clock gate {gate.group(1)} tied low")
