@@ -46,7 +46,9 @@ Findings
        plan moved it to the wheel's last slot instead, which releases it
        early (second review, case 3).
      - Bench runs workload (64-byte packets at delay 300 and jitter 300,
-       65-byte packets at delay 400) and far. Message model.
+       65-byte packets at delay 400), far and far_held (descriptors held
+       behind a far one become late, are counted, and keep each flow's
+       order). Message model.
    * - DR-3
      - serious
      - Wheel entries carried a turn tag. After a reset, with random SRAM
@@ -203,7 +205,10 @@ Each held for the plan, and the specification now settles it.
      - A far descriptor waits at the head of the port's input FIFO, with
        the port's later descriptors, until its slot is less than 512 past
        the releaser. It is counted once and never leaves early.
-     - Message model. Bench run far.
+     - Message model. Bench runs far (the far count is exactly one) and
+       far_held (the message model's counterexample: held descriptors are
+       counted late, and a duplicate's late copy may leave one slot after
+       its original but ahead of its flow's later packets).
    * - 4
      - serious
      - After a burst that leaves the releaser far behind, catching up one
