@@ -43,3 +43,7 @@ The records below explain each run that decided something.
      - ``r3-slice-ingress-register.rst``: the slice with its ingress register, rebuilt and signed off
    * - T1, T2
      - ``t1-top-clock-and-route.rst``: the top's clock trunk, routing and GDS
+   * - R4
+     - ``r4-scheduler-signoff.rst``: whole sign-off of the scheduler with recorded figures
+   * - C2, F1
+     - ``c2-own-checks-routed.rst``: scan shift, reset, SLVT, floorplan and flat timing on the routed levels

@@ -21,3 +21,6 @@ R2,2026-12-20,74ff415,impairment_slice,whole sign-off of the final layout after 
 R3,2026-12-20,aebe96c,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,ingress register (RTL 359a8e6) and 15 ps of hold room on the ingress ports; sign-off slack; IR 0.37%; mutants 25 of 30 open
 T1,2026-12-20,178e8cd,impairment_engine,routed (flow extraction),47.96,0,-1.04,none,0,290400,61,,,trunk with slices 8 ps ahead of the top's registers; hold short at u_slice_3/rx_tdata[17] at FF
 T2,2026-12-20,aebe96c,impairment_engine,routed to GDS (flow extraction),42.26,0,4.07,none,0,290400,61,23060,16.2,slices 20 ps ahead; 3124 hold buffers at global route and ECO; 629 port buffers taken off nets to partition pins
+R4,2026-12-20,aebe96c,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,51,20384,7.3,layout equal to R1's; figures recorded; mutants 22 of 30 in the run and 25 of 30 with the later bench
+C2,2026-12-20,aebe96c,all levels,scan shift and reset checks on the routed levels,,,,,,,,,,12 chains pass; no control output unknown after reset; SLVT share and floorplan check pass at every level
+F1,2026-12-20,aebe96c,impairment_engine,flat timing across both levels,36.4,0,10.1,,,,,,,every mode and corner passes; +14.5 ps hold across partition edges at FF
