@@ -47,3 +47,5 @@ The records below explain each run that decided something.
      - ``r4-scheduler-signoff.rst``: whole sign-off of the scheduler with recorded figures
    * - C2, F1
      - ``c2-own-checks-routed.rst``: scan shift, reset, SLVT, floorplan and flat timing on the routed levels
+   * - R5
+     - ``r5-slice-signoff-pass.rst``: the slice signed off

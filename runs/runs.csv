@@ -24,3 +24,4 @@ T2,2026-12-20,aebe96c,impairment_engine,routed to GDS (flow extraction),42.26,0,
 R4,2026-12-20,aebe96c,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,51,20384,7.3,layout equal to R1's; figures recorded; mutants 22 of 30 in the run and 25 of 30 with the later bench
 C2,2026-12-20,aebe96c,all levels,scan shift and reset checks on the routed levels,,,,,,,,,,12 chains pass; no control output unknown after reset; SLVT share and floorplan check pass at every level
 F1,2026-12-20,aebe96c,impairment_engine,flat timing across both levels,36.4,0,10.1,,,,,,,every mode and corner passes; +14.5 ps hold across partition edges at FF
+R5,2026-12-20,b5977d3,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; mutants 27 of 30 and 17 of 20 with the bench's new checks; layout of R3
