@@ -132,9 +132,11 @@ Findings
        was never repaired.
      - ``scan_en`` stays free in the flow's constraints. Sign-off sets it in
        mode ``shift``.
-     - Sign-off timing of mode shift at the fast corner: hold +7.9 ps in the
-       slice and +9.8 ps in the scheduler (run R1). The top is not routed
-       yet.
+     - Sign-off timing of mode shift at the fast corner: hold +8.2 ps in the
+       slice (run R5), +9.8 ps in the scheduler (run R4) and -2.6 ps in the
+       top (run E1, the ingress path that also misses in mode func, listed
+       as open). Flat timing in mode shift at the fast corner: hold
+       +10.1 ps (run F1).
    * - DR-11
      - minor
      - A packet longer than 512 cells takes every cell before its

@@ -49,3 +49,5 @@ The records below explain each run that decided something.
      - ``c2-own-checks-routed.rst``: scan shift, reset, SLVT, floorplan and flat timing on the routed levels
    * - R5
      - ``r5-slice-signoff-pass.rst``: the slice signed off
+   * - E1
+     - ``e1-top-signoff.rst``: the top's first sign-off
