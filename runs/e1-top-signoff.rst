@@ -37,11 +37,13 @@ command in three parts, since no whole run finished in the time at hand:
        FAIL  slack        40 of 42 items passed
                fail hold/func/FF: -0.00255 ns (at least 0), rx3_tdata[17] to u_slice_3/rx_tdata[17]
                fail hold/shift/FF: -0.00255 ns (at least 0), rx3_tdata[17] to u_slice_3/rx_tdata[17]
-       ir: VDD worst 9.26% (64.9 mV, 0.320 W), from the analysis's own report
+       FAIL  ir           0 of 2 items passed
+               fail drop/VDD: 9.2653 % (at most 2), 64.9 mV at u_slice_1 (182.9, 162.72)
+               fail drop/VSS: 8.3107 % (at most 2), 58.2 mV at u_slice_3 (182.9, 386.208)
 
-   ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``,
-   ``levels`` and the ``ir`` analysis of VSS had not finished when this
-   record was written, so their verdicts are not seen here.
+   ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing`` and
+   ``levels`` had not finished when this record was written, so their
+   verdicts are not seen here.
 
 The ``record`` check needs a whole run with ``--record``, so the top has no
 recorded figures yet.
@@ -87,8 +89,8 @@ reach needs a column of rows between the die's edge and the slices, at least
 14 um wide for taps, which moves the slices east and, with the keep-out at
 60% across, widens the die.
 
-Static IR. The top's drop on VDD is 9.26% at worst, at the centre of each
-slice, where the run hangs that slice's 63.4 mW. Among the top's own cells
+Static IR. The top's drop is 9.27% on VDD and 8.31% on VSS at worst, at the
+centre of a slice, where the run hangs that slice's 63.4 mW. Among the top's own cells
 the worst is 3.2%, at the keep-out's north-west corner, where the rows and
 the M5 straps stop. Both are over the top's share of 2%. The grid with M6 and
 M7 straps that the DRC fix needs also gives the partitions' M6 pins and the

@@ -25,4 +25,4 @@ R4,2026-12-20,aebe96c,release_scheduler,routed and signed off (whole run),56.5,0
 C2,2026-12-20,aebe96c,all levels,scan shift and reset checks on the routed levels,,,,,,,,,,12 chains pass; no control output unknown after reset; SLVT share and floorplan check pass at every level
 F1,2026-12-20,aebe96c,impairment_engine,flat timing across both levels,36.4,0,10.1,,,,,,,every mode and corner passes; +14.5 ps hold across partition edges at FF
 R5,2026-12-20,b5977d3,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; mutants 27 of 30 and 17 of 20 with the bench's new checks; layout of R3
-E1,2026-12-20,aebe96c,impairment_engine,sign-off in three parts (layout of T2),44.2,0,-2.6,none,fail,290400,61,23060,16.2,hold short at rx3_tdata[17] into u_slice_3 (FF); DRC M6/M7 width at grid via stacks and M4 spacing at slice bank pins; IR VDD 9.26%; 624 ports without a top buffer; mutants 27 of 30
+E1,2026-12-20,aebe96c,impairment_engine,sign-off in three parts (layout of T2),44.2,0,-2.6,none,fail,290400,61,23060,16.2,hold short at rx3_tdata[17] into u_slice_3 (FF); DRC M6/M7 width at grid via stacks and M4 spacing at slice bank pins; IR VDD 9.27% and VSS 8.31%; 624 ports without a top buffer; mutants 27 of 30
