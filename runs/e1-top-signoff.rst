@@ -41,9 +41,13 @@ command in three parts, since no whole run finished in the time at hand:
                fail drop/VDD: 9.2653 % (at most 2), 64.9 mV at u_slice_1 (182.9, 162.72)
                fail drop/VSS: 8.3107 % (at most 2), 58.2 mV at u_slice_3 (182.9, 386.208)
 
-   ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing`` and
-   ``levels`` had not finished when this record was written, so their
-   verdicts are not seen here.
+       PASS  exceptions   3 of 3 items passed
+       PASS  clocks       16 of 16 items passed
+       PASS  constrained  19 of 19 items passed
+       PASS  sdc          20 of 20 items passed
+
+   ``routing`` and ``levels`` had not finished when this record was written,
+   so their verdicts are not seen here.
 
 The ``record`` check needs a whole run with ``--record``, so the top has no
 recorded figures yet.
