@@ -46,8 +46,14 @@ command in three parts, since no whole run finished in the time at hand:
        PASS  constrained  19 of 19 items passed
        PASS  sdc          20 of 20 items passed
 
-   ``routing`` and ``levels`` had not finished when this record was written,
-   so their verdicts are not seen here.
+       PASS  routing      6 of 6 items passed
+       FAIL  levels       1 of 2 items passed
+               fail release_scheduler: build/signoff/release_scheduler/report.json says FAIL
+
+   The scheduler's run R4 reads FAIL only on its stale ``record`` row; a new
+   run would read OPEN on its mutant draw, which leaves the top open too. The
+   top's power on the workload is 320 mW, with each partition at its own
+   run's figure.
 
 The ``record`` check needs a whole run with ``--record``, so the top has no
 recorded figures yet.
