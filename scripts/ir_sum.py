@@ -51,6 +51,40 @@ def read_report(path):
     return {"path": path, "module": module, "status": ir.get("status", "?"), "rails": rails}
 
 
+def read_spread(paths):
+    """Drop of each rail from the spread analysis of the top, one file a rail."""
+    rails = {}
+    failures = []
+    module = None
+    for path in paths:
+        try:
+            with open(path) as handle:
+                result = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise Missing(f"{path}: cannot read: {error}")
+        if result.get("kind") != "ir_spread":
+            raise Missing(f"{path}: not a result of scripts/ir_spread.tcl")
+        rail = result.get("rail")
+        if rail not in RAILS:
+            raise Missing(f"{path}: unknown rail {rail!r}")
+        if rail in rails:
+            raise Missing(f"{path}: {rail} is given twice")
+        try:
+            rails[rail] = {"pct": float(result["pct"]), "limit": float(result["limit"]),
+                           "mv": float(result["mv"]), "at": str(result["at"])}
+        except (KeyError, TypeError, ValueError) as error:
+            raise Missing(f"{path}: unread figure: {error}")
+        module = module or result.get("module")
+        failures += [f"{path}: {failure}" for failure in result.get("failures", [])]
+    for rail in RAILS:
+        if rail not in rails:
+            raise Missing(f"no spread result for {rail}")
+    if not module:
+        raise Missing(f"{paths[0]}: no module named")
+    return {"path": " ".join(paths), "module": module, "status": "FAIL" if failures else "complete",
+            "rails": rails, "failures": failures}
+
+
 def supply_mv(rail):
     """Supply implied by a rail's drop, or None where the drop is too small to tell."""
     if rail["pct"] <= 0.0 or rail["mv"] < 0.1:
@@ -60,25 +94,35 @@ def supply_mv(rail):
 
 def main():
     parser = argparse.ArgumentParser(description="Add the top's static IR drop to each partition's, a rail at a time.")
-    parser.add_argument("top", help="report.json of the top's whole sign-off run")
-    parser.add_argument("partitions", nargs="+", help="report.json of each partition's whole sign-off run")
+    parser.add_argument("reports", nargs="+",
+                        help="report.json of the top's whole sign-off run, then of each partition's (only those with --spread)")
+    parser.add_argument("--spread", action="append", default=[], metavar="RAIL.json",
+                        help="a rail's result of scripts/ir_spread.tcl, in place of the top's report (once a rail)")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply a rail (default 3)")
     parser.add_argument("--out", default="build/ir_sum", help="folder for the table (default build/ir_sum)")
     arguments = parser.parse_args()
 
     # Read every level
     levels = []
+    failures = []
     try:
-        for path in [arguments.top] + arguments.partitions:
+        if arguments.spread:
+            top = read_spread(arguments.spread)
+            print(f"ir_sum: read {top['path']}: {top['module']}, spread analysis {top['status']}")
+            failures += top["failures"]
+            levels.append(top)
+        for path in arguments.reports:
             level = read_report(path)
             print(f"ir_sum: read {path}: {level['module']}, ir check {level['status']}")
             levels.append(level)
     except Missing as error:
         print(f"FAIL: {error}")
         return 1
+    if len(levels) < 2:
+        print("FAIL: no partition's report given")
+        return 1
     top, partitions = levels[0], levels[1:]
 
-    failures = []
     modules = [level["module"] for level in levels]
     if len(set(modules)) != len(modules):
         failures.append(f"a level is given twice: {', '.join(modules)}")
@@ -104,7 +148,11 @@ def main():
         for rail, values in level["rails"].items():
             lines.append(f"{level['module']:20s} {rail:4s} {values['pct']:8.3f} {values['mv']:7.2f} {values['limit']:8.2f}  {values['at']}")
             if values["pct"] > values["limit"]:
-                print(f"ir_sum: note: {level['module']} {rail} {values['pct']:.3f}% is over its own share of {values['limit']:g}%")
+                # The spread analysis is this check's own figure of the top, so its share binds.
+                if level is top and arguments.spread:
+                    failures.append(f"{level['module']} {rail}: {values['pct']:.3f}% over its own share of {values['limit']:g}%")
+                else:
+                    print(f"ir_sum: note: {level['module']} {rail} {values['pct']:.3f}% is over its own share of {values['limit']:g}%")
     lines.append("")
 
     # Add the top's drop to each partition's
@@ -123,7 +171,7 @@ def main():
     print(table)
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "ir_sum.txt"), "w") as handle:
-        handle.write(f"top: {arguments.top}\n")
+        handle.write(f"top: {top['path']}\n")
         for partition in partitions:
             handle.write(f"partition: {partition['path']}\n")
         handle.write(table + "\n")
