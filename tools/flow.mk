@@ -34,7 +34,7 @@ build/%/synth.v: build/%/synth.stamp
 
 # Floorplan, power grid and scan flops
 build/%/floorplan.stamp: stamp-always build/%/synth.v $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final_views.log)
-	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(filter-out %/clock_trunk.tcl,$(wildcard flow/$*/*.tcl)) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef $(foreach role,slow typical fast,build/$(block)/$(block)_$(role).lib)),$($*_MACROS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
+	$(call content_stamp,build/$*/synth.v $(FLOORPLAN_SCRIPTS) $(filter-out %/clock_trunk.tcl %/port_buffers.tcl,$(wildcard flow/$*/*.tcl)) $(call sdc_of,$*) $(foreach block,$($*_BLOCKS),build/$(block)/$(block).lef $(foreach role,slow typical fast,build/$(block)/$(block)_$(role).lib)),$($*_MACROS) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(layout_environment) $(LAYOUT) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
@@ -81,7 +81,7 @@ CTS_ARGS = -max_skew 30 -max_sink_slew 50
 REPAIR_HOOK = tools/hooks/repair.tcl
 
 build/%/cts.stamp: stamp-always build/%/place.odb
-	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(wildcard flow/$*/clock_trunk.tcl) $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN) $($*_PORT_HOLD_ALLOWANCE))
+	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(wildcard flow/$*/clock_trunk.tcl flow/$*/port_buffers.tcl) $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN) $($*_PORT_HOLD_ALLOWANCE))
 
 build/%/cts.odb: build/%/cts.stamp
 	$(layout_environment) CTS_ARGS='$(CTS_ARGS)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
