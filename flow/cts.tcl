@@ -9,58 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Sign-off wants a buffer between each switching port and the logic.
 buffer_ports -inputs -outputs
 
-# Take the port buffers off nets that run straight to a partition pin
-# A partition that reaches the die edge buffers those ports inside its own
-# edge, and a buffer here could only be placed beyond the partition.
-proc only_block_pins {net skip} {
-    set found 0
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $skip} {
-            continue
-        }
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            return 0
-        }
-        set found 1
-    }
-    return $found
+# Place the buffers of ports that run straight into a partition beside the port
+if {[file exists flow/$module/port_buffers.tcl]} {
+    source flow/$module/port_buffers.tcl
 }
-set unbuffered 0
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set input [$inst findITerm A]
-    set output [$inst findITerm Y]
-    set in_net [$input getNet]
-    set out_net [$output getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL"} {
-        continue
-    }
-    if {[llength [$in_net getBTerms]] && [only_block_pins $out_net $output]} {
-        set keep $in_net
-        set drop $out_net
-    } elseif {[llength [$out_net getBTerms]] && [llength [$in_net getITerms]] == 2 && [only_block_pins $in_net $input]} {
-        set keep $out_net
-        set drop $in_net
-    } else {
-        continue
-    }
-    set moved {}
-    foreach iterm [$drop getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend moved $iterm
-        }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $keep
-    }
-    odb::dbNet_destroy $drop
-    incr unbuffered
-}
-puts "cts: $unbuffered port buffers taken off nets to partition pins"
 
 # Note the registers on the ungated clock
 set clock_net [$block findNet clk]

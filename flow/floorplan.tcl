@@ -7,9 +7,13 @@ load_design ""
 source flow/$module/floorplan.tcl
 
 # Rows, taps and power
-# Row pieces under 14 um beside a macro would get no tap, so they are dropped.
+# Row pieces under 14 um beside a macro would get no tap, so they are dropped,
+# unless the level asks to keep narrower ones.
+if {![info exists tap_row_min_width]} {
+    set tap_row_min_width $row_min_width
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 2 -halo_width_y 2 -row_min_width $row_min_width
+    -halo_width_x 2 -halo_width_y 2 -row_min_width $tap_row_min_width
 if {[file exists flow/$module/pdn.tcl]} {
     source flow/$module/pdn.tcl
 } else {

@@ -321,7 +321,7 @@ if {!$partition} {
         if {[um [expr {$ko_left - [$box xMax]}]] < 12.0} {
             fail "u_slice_$slice ends [format %.1f [um [expr {$ko_left - [$box xMax]}]]] um west of the keep-out halo"
         }
-        if {[$box xMin] - [$core xMin] > round(1.0 * $dbu) || [$box yMin] <= $previous_y} {
+        if {[$box xMin] - [$core xMin] > round(($slice_west - $core_margin + 0.1) * $dbu) || [$box yMin] <= $previous_y} {
             fail "u_slice_$slice is not stacked on the west edge in order"
         }
         set previous_y [$box yMin]

@@ -40,19 +40,22 @@ proc remove_rows {x1 y1 x2 y2} {
 # Stack the slices on the west edge, slice 0 at the south
 set pitch [expr {$slice_height + $slice_channel}]
 foreach slice {0 1 2 3} {
-    set y [expr {$engine_margin + $slice * $pitch}]
-    place_macro -macro_name u_slice_$slice -location [list $engine_margin $y] -orientation R0
+    set y [expr {$slice_south + $slice * $pitch}]
+    place_macro -macro_name u_slice_$slice -location [list $slice_west $y] -orientation R0
     [$block findInst u_slice_$slice] setPlacementStatus FIRM
 }
 
 # Leave the 12 um channels between slices without rows
-set slice_east [expr {$engine_margin + $slice_width}]
+set slice_east [expr {$slice_west + $slice_width}]
 foreach slice {0 1 2} {
-    set y [expr {$engine_margin + $slice * $pitch + $slice_height}]
+    set y [expr {$slice_south + $slice * $pitch + $slice_height}]
     remove_rows 0 $y [expr {$slice_east + 2.0}] [expr {$y + $slice_channel}]
-    odb::dbBlockage_create $block [expr {round($engine_margin * $dbu)}] [expr {round($y * $dbu)}] \
+    odb::dbBlockage_create $block [expr {round($slice_west * $dbu)}] [expr {round($y * $dbu)}] \
         [expr {round($slice_east * $dbu)}] [expr {round(($y + $slice_channel) * $dbu)}]
 }
+
+# Keep the narrow rows west of the slices for the port buffers
+set tap_row_min_width $port_row_min_width
 
 # Place the scheduler against the east edge at mid-height
 set scheduler_x [expr {$engine_width - $engine_margin - $scheduler_width}]
@@ -63,7 +66,12 @@ place_macro -macro_name u_scheduler -location [list $scheduler_x $scheduler_y] -
 # Keep the process monitor's area free of cells and of wires below M7
 set half [expr {$keep_out_size / 2}]
 set keep_out [list [expr {$keep_out_x - $half}] [expr {$keep_out_y - $half}] [expr {$keep_out_x + $half}] [expr {$keep_out_y + $half}]]
-remove_rows {*}$keep_out
+
+# Clear rows a little beyond its north and south edges
+# A row rail within its spacing of the blocked metal is left out of the grid,
+# which leaves the cells of that row unpowered.
+lassign $keep_out left bottom right top
+remove_rows $left [expr {$bottom - 0.54}] $right [expr {$top + 0.54}]
 set keep_out_dbu {}
 foreach value $keep_out {
     lappend keep_out_dbu [expr {round($value * $dbu)}]
@@ -101,7 +109,7 @@ fence registers [lindex $keep_out 2] $engine_margin [expr {$scheduler_x - 20.0}]
 
 # Put ingress on the west edge beside its slice, egress on the east edge
 foreach port {0 1 2 3} {
-    set low [expr {$engine_margin + $port * $pitch}]
+    set low [expr {$slice_south + $port * $pitch}]
     set_io_pin_constraint -pin_names [get_ports rx${port}_*] -region left:[format %.2f $low]-[format %.2f [expr {$low + $slice_height}]]
 }
 set_io_pin_constraint -pin_names [get_ports {tx0_*}] -region right:[format %.2f $engine_margin]-[format %.2f [expr {$engine_margin + $fifo_height}]]
