@@ -195,7 +195,33 @@ ir-sum-bad:
 	    { cat build/ir_sum/missing_rail.log; echo "ir-sum-bad: missing_rail failed for another reason"; exit 1; }
 	@echo "ir-sum-bad: both bad cases fail as they should"
 
-.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad
+# Whole-engine static IR with each partition's power spread over its area as its cells draw it
+# Sign-off's own analysis puts a partition's whole power at its centre line.
+ir-spread: THREADS = 4
+ir-spread:
+	@mkdir -p build/ir_spread
+	@status=0; \
+	RAIL=VDD OUT=build/ir_spread $(LAYOUT) scripts/ir_spread.tcl > build/ir_spread/VDD.log 2>&1 & vdd=$$!; \
+	RAIL=VSS OUT=build/ir_spread $(LAYOUT) scripts/ir_spread.tcl > build/ir_spread/VSS.log 2>&1 & vss=$$!; \
+	wait $$vdd || status=1; wait $$vss || status=1; \
+	grep -h '^ir_spread: .* draw\|^ir_spread: V[DS][DS] \|^FAIL\|^Error' build/ir_spread/VDD.log build/ir_spread/VSS.log; \
+	$(PYTHON) scripts/ir_sum.py --spread build/ir_spread/VDD.json --spread build/ir_spread/VSS.json $(IR_PARTITION_REPORTS) --out build/ir_spread || status=1; \
+	exit $$status
+
+# Partitions at twenty times their power must fail the spread IR check
+ir-spread-bad: THREADS = 4
+ir-spread-bad:
+	@mkdir -p build/ir_spread/bad
+	@if RAIL=VDD OUT=build/ir_spread/bad MUTATION=tests/cases/ir_spread_hot_partitions.tcl $(LAYOUT) scripts/ir_spread.tcl \
+	    > build/ir_spread/bad/VDD.log 2>&1; then \
+	    tail build/ir_spread/bad/VDD.log; echo "ir-spread-bad: partitions at twenty times their power passed"; exit 1; fi
+	@grep '^FAIL: VDD: top drop .* over 2 %' build/ir_spread/bad/VDD.log || \
+	    { grep '^FAIL\|^Error' build/ir_spread/bad/VDD.log; tail -3 build/ir_spread/bad/VDD.log; echo "ir-spread-bad: failed for another reason"; exit 1; }
+	@if [ "$$(grep -c '^FAIL' build/ir_spread/bad/VDD.log)" -ne 1 ]; then \
+	    grep '^FAIL' build/ir_spread/bad/VDD.log; echo "ir-spread-bad: failed for another reason as well"; exit 1; fi
+	@echo "ir-spread-bad: the bad case fails as it should"
+
+.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad
 
 # SLVT share of each routed level
 vt-share: $(foreach level,$(LEVELS),build/$(level)/final.odb)
@@ -224,7 +250,7 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(i
 	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) > build/signoff-$$level.log 2>&1 || status=1; \
 	    tail -2 build/signoff-$$level.log; \
 	done; \
-	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
+	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
 	    echo "signoff: $$check"; $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
