@@ -355,12 +355,20 @@ A slice holds 9 macros of 16.72 x 84 um and 3 of 8.36 x 42 um (13,694 um2).
 The first synthesis gave about 4,800 um2 of cells with scan flops and taps,
 so 52% utilization asks for a core of about 35,000 um2. The plan's slice of
 341 x 95 um would be 59% full, so the slice is 361.8 x 99.9 um (53.5% at
-placement). Four slices stacked with three channels of 12 um and 2 um of
-margin at the south and north edges need 4 x 99.9 + 3 x 12 + 4 = 440 um, so
-the 3:2 die is 660 x 440 um. The keep-out is centred at 60% across and 40%
-up, at (396, 176) um, and its halo spans 376 to 416 um across and 156 to
-196 um up, beside slice 1 (115.9 to 215.8 um up). The slices end at 363.8 um,
-12.2 um west of the halo.
+placement). Four slices stacked with three channels of 12 um need
+4 x 99.9 + 3 x 12 = 435.6 um of height.
+
+Sign-off wants a buffer at every port, and the slices' ingress pins would
+otherwise meet the die's pins directly. A column of rows 3.1 um wide, with a
+tap at each end of every row, therefore runs along the west edge, and the
+slices start 7 um from it and end at 368.8 um. The keep-out's halo must start
+at least 12 um further east, and its west edge lies at 60% of the width less
+20 um, so the die is at least 668 um wide. The 3:2 die is 669 x 446 um
+(298,374 um2), with the slice stack centred in the height, 5.2 um from the
+south and north edges. The keep-out is centred at 60% across and 40% up, at
+(401.4, 178.4) um, and its halo spans 381.4 to 421.4 um across and 158.4 to
+198.4 um up, beside slice 1 (117.1 to 217.0 um up), 12.6 um east of the
+slices.
 
 The scheduler holds 12 macros of 16.72 x 42 um in four bands, one a port,
 and about 3,900 um2 of cells, so it is 138.24 x 176.04 um, against the east
@@ -368,20 +376,37 @@ edge at mid-height. Its pins are on its west edge, ordered by port from south
 to north.
 
 At RTL freeze the outline was derived again from the partitions as built
-(run R3 and run T2). The slice's floorplan holds 18,248 um2 of cells, taps
-and macros in a core of 35,151 um2, which is 52%, so the slice stays 361.8 x
-99.9 um, and the die stays 660 x 440 um (290,400 um2, a ratio of exactly
-3:2). The channels between slices are 12 um wide, and the keep-out's halo
-spans 376 to 416 um across and 156 to 196 um up, 60% across and 40% up,
-12.2 um east of the slices. The scheduler's floorplan holds 11,817 um2 in a
-core of 23,662 um2, which is 50%. It keeps its height, which its four bands
-of SRAMs set, and a 52% scheduler would save only 7 um of it. This outline is
-the one that the floorplan check holds every level to.
+(run R3). The slice's floorplan holds 18,248 um2 of cells, taps and macros in
+a core of 35,151 um2, which is 52%, so the slice stays 361.8 x 99.9 um. The
+scheduler's floorplan holds 11,817 um2 in a core of 23,662 um2, which is 50%.
+It keeps its height, which its four bands of SRAMs set, and a 52% scheduler
+would save only 7 um of it. The first top layout on a die of 660 x 440 um had
+no room for the port buffers (run E1), so the die became 669 x 446 um with
+the column above (run T3). This outline is the one that the floorplan check
+holds every level to.
+
+Power grid
+~~~~~~~~~~
+
+Each partition has M1 and M2 rails, M5 straps over its rows and SRAMs, and
+M6 straps of 288 nm at a pitch of 5.4 um, which are its supply pins. The top
+has rails and M5 straps over its own rows, M6 straps of 288 nm and M7 straps
+of 544 nm at a pitch of 10.8 um, and M8 and M9 straps of 1.6 um at a pitch
+of 20 um. From M5 up, every via joins two neighbouring layers, because a
+stacked via leaves a pad on each layer that it passes as wide as the strap
+above it, and the deck allows at most 640 nm on M6 and M7. The partitions'
+M6 pins join the top's M7 straps, and the last M7 pair lies within 5 um of
+the scheduler's east edge, over its SRAM column.
+
+The bumps are taken at a 40 um pitch in a checkerboard, each on a 16 um pad
+over the M9 straps. The engine draws about 320 mW, so a bump carries about
+5 mA. The 3% limit a rail is shared out as 2% in the top's grid and 1% inside
+a partition, and the partitions' own drops are about 0.4%.
 
 Stations
 ~~~~~~~~
 
-The east edge of the slices lies at 363.8 um and the scheduler stands
+The east edge of the slices lies at 368.8 um and the scheduler stands
 against the die's east edge at mid-height, about 160 um further east. The descriptor
 and grant buses of slices 0 and 3 run about 250 um, and those of slices 1 and
 2 detour around the keep-out for up to 40 um more. One station in the top
@@ -415,8 +440,8 @@ half the route.
      - Input delay (ps)
      - Output delay (ps)
    * - slice ``rx_*``
-     - straight from the top's pin
-     - none
+     - from the top's pin through a port buffer beside it
+     - under 10 um
      - 410
      - 380
    * - ``rst_n`` of each partition

@@ -1,0 +1,155 @@
+Queenstown-NIE integration notes
+================================
+
+The engine is delivered as one hardened block, ``impairment_engine``, with its
+four slices and its scheduler merged into its GDS. The ASIC places four such
+engines. This note gives what you need to place, power, clock and time one of
+them. The ports and registers are in the interface document, and the sizes
+and budgets behind the floorplan are in the specification.
+
+Views
+-----
+
+``make final-impairment_engine gds-impairment_engine`` rebuilds every view
+from a clean checkout, with the partitions first. Every file lands in
+``build/impairment_engine/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``final.gds``
+     - The slices' and the scheduler's own layouts are merged in. The SRAMs
+       are the kit's abstract cells.
+   * - Abstract
+     - ``impairment_engine.lef``
+     - Pins and the obstructions of every layer that the layout uses.
+   * - Timing
+     - ``impairment_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Each written in a session with its corner alone, from the func mode's
+       SDC without the driving cells.
+   * - Netlist
+     - ``final.v``
+     - The partitions are instances of ``impairment_slice`` and
+       ``release_scheduler``, whose netlists are
+       ``build/impairment_slice/final.v`` and ``build/release_scheduler/final.v``.
+   * - Parasitics
+     - ``final.spef``
+     - The flow's extraction of the top's own nets. Each partition has its own
+       ``final.spef``, read at its instance path for flat timing.
+   * - Constraints
+     - ``constraints/impairment_engine/func.sdc`` and ``shift.sdc``
+     - Mission mode and scan shift.
+
+The sign-off command's reports of each level are in
+``build/signoff/<level>/report.json`` after ``make signoff``, and the runs that
+made the figures are recorded in ``runs/``.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 669 x 446 um
+   * - Ingress ports ``rx<p>_*``
+     - West edge, level with slice p (slice 0 at the south)
+   * - Egress ports ``tx<p>_*``
+     - East edge, beside the egress FIFOs, ports 0 and 1 south of the
+       scheduler and 2 and 3 north of it
+   * - AXI4-Lite, resets, ``cfg_phase``, test and scan ports
+     - South edge, east of the keep-out
+   * - ``clk``
+     - South edge on M5, at x = 374.8 um
+   * - Signal layers
+     - M2 to M7
+   * - Supply layers
+     - M1 to M9, with the grid's top straps on M8 and M9
+
+The process monitor's keep-out is 30 x 30 um, centred at (401.4, 178.4) um,
+with a 5 um halo. The engine has no cell, row or wire below M7 in the 40 x
+40 um square from (381.4, 158.4) to (421.4, 198.4) um. Its M7, M8 and M9
+supply straps cross it, so the monitor's own wiring must stay below M7.
+
+Clock
+-----
+
+``clk`` enters at the south edge and runs north in the channel east of the
+slices as a trunk. Each slice, the scheduler and the engine's own registers
+are fed from the trunk through delay chains sized so that their registers
+see the clock together. At the slow corner the registers see ``clk`` about
+530 ps after the pin, and at the fast corner about 346 ps after it. The
+slices are aimed 10 to 18 ps ahead of the others at the slow corner.
+
+Port budgets count from the mean arrival of the clock at the engine's port
+registers, not from the ``clk`` pin. The timing views carry that insertion,
+so balance the chip's tree to the engine's ``clk`` pin with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``rx<p>_*`` (``rx<p>_tready`` out)
+     - 410 ps
+     - 380 ps
+   * - ``tx<p>_*`` (``tx<p>_tready`` in)
+     - 410 ps
+     - 380 ps
+   * - ``s_axil_*``, on ``cfg_clk``
+     - 900 ps
+     - 900 ps
+   * - ``cfg_phase``
+     - 410 ps
+     - none
+
+Minimum delays are 0 ps. The budgets were timed with a ``BUFx2_ASAP7_75t_R``
+driving each input and 5 fF on each output. Every switching port has its own
+buffer next to the pin.
+
+``cfg_phase`` must toggle every ``clk`` cycle, from the chip's clock
+controller, so that all four engines on one AXI4-Lite fabric agree on the
+phase of ``cfg_clk``. A ``cfg_clk`` rising edge falls on each ``clk`` rising
+edge that ends a cycle in which ``cfg_phase`` was 1.
+
+Power
+-----
+
+The engine's grid has VDD and VSS straps of 1.6 um on M8 (horizontal) and M9
+(vertical) at a pitch of 20 um, 544 nm straps on M7 and 288 nm straps on M6
+at a pitch of 10.8 um, and each partition's M6 pins joined to the M7 straps.
+The chip's flip-chip bumps are taken at a 40 um pitch in a checkerboard of
+VDD and VSS, each on a 16 um pad over the M9 straps.
+``signoff/impairment_engine.bumps.toml`` lists the feed points that the IR
+analysis uses, and ``make bump-sources`` writes it again from the floorplan.
+If the chip's bump array differs, regenerate it and run the IR checks again.
+
+The static IR limit of 3% a rail is shared out as 2% in the engine's grid and
+1% inside each partition. The README's table gives the measured drops and
+the runs that made them.
+
+Scan
+----
+
+Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``: chains 2p and
+2p+1 through slice p, 8 and 9 through the scheduler, and 10 and 11 through the
+top level. ``test_mode`` and ``scan_en`` are 1 in shift, at up to 100 MHz.
+Every clock gate passes its clock while ``scan_en`` is 1. The scan flops have
+only an inverted output, so the chains invert the data that they shift, and a
+pattern generator must trace each chain's inversions from the netlist, as
+``make scan-shift`` does when it shifts a pattern through every chain of the
+routed netlists.
+
+Status
+------
+
+The README states which levels are signed off, and ``signoff/pending`` lists
+each open check with its figure and cause. Take these into account before
+you tape out with this block.
