@@ -83,8 +83,9 @@ Clock
 ``clk`` enters at the south edge and runs north in the channel east of the
 slices as a trunk. Each slice, the scheduler and the engine's own registers
 are fed from the trunk through delay chains sized so that their registers
-see the clock together. At the slow corner the registers see ``clk`` about
-530 ps after the pin, and at the fast corner about 346 ps after it. The
+see the clock together. On the routed layout the top's registers see ``clk``
+493 ps after the pin on average at the slow corner, 381 ps at the typical
+and 320 ps at the fast one, as the timing views' sessions report. The
 slices are aimed 10 to 18 ps ahead of the others at the slow corner.
 
 Port budgets count from the mean arrival of the clock at the engine's port
