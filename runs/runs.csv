@@ -26,3 +26,6 @@ C2,2026-12-20,aebe96c,all levels,scan shift and reset checks on the routed level
 F1,2026-12-20,aebe96c,impairment_engine,flat timing across both levels,36.4,0,10.1,,,,,,,every mode and corner passes; +14.5 ps hold across partition edges at FF
 R5,2026-12-20,b5977d3,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; mutants 27 of 30 and 17 of 20 with the bench's new checks; layout of R3
 E1,2026-12-20,aebe96c,impairment_engine,sign-off in three parts (layout of T2),44.2,0,-2.6,none,fail,290400,61,23060,16.2,hold short at rx3_tdata[17] into u_slice_3 (FF); DRC M6/M7 width at grid via stacks and M4 spacing at slice bank pins; IR VDD 9.27% and VSS 8.31%; 624 ports without a top buffer; mutants 27 of 30
+R6,2026-12-21,f4167b5,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; 109 M4-M5 grid vias dropped at bank 5's pin edge; figures equal to R3's
+R7,2026-12-21,f4167b5,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,51,20384,7.3,SIGNOFF OPEN on its own mutant draw (25 of 30); layout and figures equal to R4's
+T3,2026-12-21,1c29f12,impairment_engine,routed to GDS (flow extraction),36.3,0,15.3,none,0,298374,59,24131,14.7,die 669 x 446 um with a port-buffer column; 620 port buffers; grid straps on M5 to M9; 4020 hold buffers
