@@ -133,10 +133,9 @@ Findings
      - ``scan_en`` stays free in the flow's constraints. Sign-off sets it in
        mode ``shift``.
      - Sign-off timing of mode shift at the fast corner: hold +8.2 ps in the
-       slice (run R5), +9.8 ps in the scheduler (run R4) and -2.6 ps in the
-       top (run E1, the ingress path that also misses in mode func, listed
-       as open). Flat timing in mode shift at the fast corner: hold
-       +10.1 ps (run F1).
+       slice (run R6), +9.8 ps in the scheduler (run R7) and +15.0 ps in the
+       top (run E2). Flat timing in mode shift at the fast corner: hold
+       +10.1 ps (run F2).
    * - DR-11
      - minor
      - A packet longer than 512 cells takes every cell before its
@@ -159,7 +158,8 @@ Findings
      - The die is derived from the slice stack plus edge margins, about
        630 x 420 um, with the keep-out centred near (378, 168) um.
      - Floorplan check (outline ratio, utilization, keep-out position and
-       distance).
+       distance). As built, the die is 669 x 446 um, with a column of
+       port-buffer rows west of the slices (run T3).
 
 Second review
 -------------

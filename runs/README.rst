@@ -51,3 +51,11 @@ The records below explain each run that decided something.
      - ``r5-slice-signoff-pass.rst``: the slice signed off
    * - E1
      - ``e1-top-signoff.rst``: the top's first sign-off
+   * - R6, R7
+     - ``r6-partitions-pin-edge-vias.rst``: the partitions without grid vias at an SRAM's pin edge, signed off again
+   * - T3
+     - ``t3-top-outline-grid.rst``: port buffers, a wider die and a grid joined layer by layer
+   * - C3, F2, I1
+     - ``c3-own-checks-t3.rst``: own checks, flat timing and the spread IR analysis on the layouts of T3
+   * - E2
+     - ``e2-top-signoff.rst``: the top's whole sign-off run with recorded figures
