@@ -29,3 +29,7 @@ E1,2026-12-20,aebe96c,impairment_engine,sign-off in three parts (layout of T2),4
 R6,2026-12-21,f4167b5,impairment_slice,routed and signed off (whole run),22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; 109 M4-M5 grid vias dropped at bank 5's pin edge; figures equal to R3's
 R7,2026-12-21,f4167b5,release_scheduler,routed and signed off (whole run),56.5,0,9.8,none,0,24336,51,20384,7.3,SIGNOFF OPEN on its own mutant draw (25 of 30); layout and figures equal to R4's
 T3,2026-12-21,1c29f12,impairment_engine,routed to GDS (flow extraction),36.3,0,15.3,none,0,298374,59,24131,14.7,die 669 x 446 um with a port-buffer column; 620 port buffers; grid straps on M5 to M9; 4020 hold buffers
+E2,2026-12-21,1c29f12,impairment_engine,whole sign-off run with --record (layout of T3),31.8,0,15.0,none,0,298374,59,24131,14.7,24 checks pass; ir open (the check lumps each partition's power at its centre line; spread analysis 1.79%); levels open on the scheduler's draw; drc slack electrical record failed only on stale pending rows
+C3,2026-12-21,1c29f12,all levels,own checks on the routed levels of T3,,,,,,,,,,12 chains pass; SLVT share and floorplan check pass at every level
+F2,2026-12-21,1c29f12,impairment_engine,flat timing across both levels,22.3,0,10.1,,,,,,,every mode and corner passes; +37.6 ps setup and +39.9 ps hold across partition edges
+I1,2026-12-21,1c29f12,impairment_engine,static IR with spread partitions,,,,,,,,,,top 1.79% VDD and 1.77% VSS; whole engine 2.14% at worst

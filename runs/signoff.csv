@@ -1,4 +1,20 @@
 name,figure,value
+impairment_engine,bench_cycles,6677
+impairment_engine,bench_port_gbps,140.8
+impairment_engine,bench_release_latency_cycles,13
+impairment_engine,cell_area_um2,4244.11
+impairment_engine,core_area_um2,293999
+impairment_engine,die_area_um2,298374
+impairment_engine,excepted_endpoints,28
+impairment_engine,exceptions,8
+impairment_engine,hold_slack_ns,0.015016
+impairment_engine,max_delays_ns,10.909
+impairment_engine,period_ns,0.909
+impairment_engine,power_mw,320.368
+impairment_engine,setup_slack_ns,0.031796
+impairment_engine,synth_cells,14763
+impairment_engine,timed_endpoints,32944
+impairment_engine,wire_length_um,448020
 impairment_slice,bench_cycles,6677
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
