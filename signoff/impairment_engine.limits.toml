@@ -68,3 +68,15 @@ min = 140.8
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: 669 x 446 um, from the slices and the scheduler at
+# their starting utilization, 12 um channels and the keep-out's place
+[[goal]]
+figure = "die_area_um2"
+max = 298374
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4995
+max = 1.5005
