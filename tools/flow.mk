@@ -13,7 +13,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-layout_environment = MODULE=$* MACROS='$($*_MACROS)' BLOCKS='$($*_BLOCKS)' SDC=$(call sdc_of,$*) ROUTING_LAYERS=$(call routing_layers_of,$*) CLOCK_LAYERS=$(call clock_layers_of,$*) PORT_HOLD_ALLOWANCE=$($*_PORT_HOLD_ALLOWANCE)
+layout_environment = MODULE=$* MACROS='$($*_MACROS)' BLOCKS='$($*_BLOCKS)' SDC=$(call sdc_of,$*) ROUTING_LAYERS=$(call routing_layers_of,$*) CLOCK_LAYERS=$(call clock_layers_of,$*) PORT_HOLD_ALLOWANCE=$($*_PORT_HOLD_ALLOWANCE) HOLD_ARGS='$($*_HOLD_ARGS)'
 
 .SECONDEXPANSION:
 .SECONDARY:
@@ -74,6 +74,12 @@ build/%/check_setup.log: build/%/global_place.odb flow/check_setup.tcl
 	    if grep -qE '^\[WARNING STA-[0-9]+\].*not found' $@; then echo "check: a constraint matches nothing"; exit 1; fi; \
 	    exit $$status
 
+# Hold repair at the top pads only the ends that miss the margin
+# Left to itself, the repair also pads ends that meet the margin, to keep slack
+# in hand. At the top that gave 4,020 hold buffers on paths that met hold, 2,137
+# of them on scan hops, where the flow's hold and sign-off's agree within 1 ps.
+impairment_engine_HOLD_ARGS = -hold_missed_only
+
 # Clock tree and repair at the slow and fast corners
 # The tree builder trades skew for slack unless -max_skew bounds it, and the
 # clock-pin slew limit of sign-off is 60 ps at the typical corner.
@@ -81,7 +87,7 @@ CTS_ARGS = -max_skew 30 -max_sink_slew 50
 REPAIR_HOOK = tools/hooks/repair.tcl
 
 build/%/cts.stamp: stamp-always build/%/place.odb
-	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(wildcard flow/$*/clock_trunk.tcl flow/$*/port_buffers.tcl) $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN) $($*_PORT_HOLD_ALLOWANCE))
+	$(call content_stamp,build/$*/place.odb flow/load_corners.tcl flow/cts.tcl $(wildcard flow/$*/clock_trunk.tcl flow/$*/port_buffers.tcl) $(REPAIR_HOOK) $(call sdc_of,$*),$(CTS_ARGS) $(HOLD_MARGIN) $($*_PORT_HOLD_ALLOWANCE) $($*_HOLD_ARGS))
 
 build/%/cts.odb: build/%/cts.stamp
 	$(layout_environment) CTS_ARGS='$(CTS_ARGS)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
@@ -90,7 +96,7 @@ build/%/cts.odb: build/%/cts.stamp
 
 # Global route, repair on the routes and antenna check
 build/%/global_route.stamp: stamp-always build/%/cts.odb
-	$(call content_stamp,build/$*/cts.odb flow/global_route.tcl $(REPAIR_HOOK),$(LAYER_ADJUSTMENT) $(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE))
+	$(call content_stamp,build/$*/cts.odb flow/global_route.tcl $(REPAIR_HOOK),$(LAYER_ADJUSTMENT) $(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE) $($*_HOLD_ARGS))
 
 build/%/global_route.odb: build/%/global_route.stamp
 	$(layout_environment) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)' HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_HOOK=$(REPAIR_HOOK) \
@@ -112,7 +118,7 @@ build/%/route.odb: build/%/route.stamp
 ECO_HOOK = tools/hooks/eco.tcl
 
 build/%/eco.stamp: stamp-always build/%/route.odb
-	$(call content_stamp,build/$*/route.odb flow/eco.tcl $(ECO_HOOK),$(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE))
+	$(call content_stamp,build/$*/route.odb flow/eco.tcl $(ECO_HOOK),$(HOLD_MARGIN) $(call routing_layers_of,$*) $(call clock_layers_of,$*) $($*_PORT_HOLD_ALLOWANCE) $($*_HOLD_ARGS))
 
 build/%/eco.odb: build/%/eco.stamp
 	$(layout_environment) HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOOK=$(ECO_HOOK) \

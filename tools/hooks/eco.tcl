@@ -4,4 +4,4 @@
 # Rounds that lose slack are taken back, wires and all.
 repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] \
-    -repair_args -skip_pin_swap -hold_args -skip_pin_swap
+    -repair_args -skip_pin_swap -hold_args [list -skip_pin_swap {*}$::env(HOLD_ARGS)]
