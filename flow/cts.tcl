@@ -121,7 +121,7 @@ repair_timing -setup -skip_pin_swap
 if {[info exists ::env(REPAIR_HOOK)]} {
     source $::env(REPAIR_HOOK)
 }
-repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 global_connect
 detailed_placement
 optimize_mirroring
@@ -129,7 +129,7 @@ check_placement -verbose
 
 # Repair once more on the legal placement
 estimate_parasitics -placement
-repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 global_connect
 detailed_placement
 check_placement -verbose

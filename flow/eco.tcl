@@ -123,7 +123,7 @@ if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
 } else {
     global_route -start_incremental
-    repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
     global_connect
     detailed_placement
     global_route -end_incremental

@@ -20,7 +20,7 @@ repair_design
 if {[info exists ::env(REPAIR_HOOK)]} {
     source $::env(REPAIR_HOOK)
 }
-repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
+repair_timing -skip_pin_swap -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_ARGS)
 global_connect
 detailed_placement
 check_placement -verbose
