@@ -240,14 +240,16 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 
 # Every level rebuilt to GDS, its whole sign-off, then the project's own checks
 # The sign-off runs go one at a time, and every check runs whatever failed
-# before it, so one pass lists every miss.
+# before it, so one pass lists every miss. Each run records its figures in
+# runs/signoff.csv, which is committed after a run from a clean checkout.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?= --record
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)
 	@status=0; \
 	$(MAKE) bump-sources || status=1; \
 	for level in $(LEVELS); do \
 	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) > build/signoff-$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-$$level.log 2>&1 || status=1; \
 	    tail -2 build/signoff-$$level.log; \
 	done; \
 	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
