@@ -106,3 +106,9 @@ reason = "registers are word-aligned, so the two low address bits select nothing
 what = "unread_input"
 names = ["cfg_req_wdata"]
 reason = "every scheduler register is read-only, so write data is never stored"
+
+# The scheduler's own bench, at its ports
+[[extra_bench]]
+top = "release_scheduler_tb"
+files = ["tb/release_scheduler_tb.sv"]
+plusargs = ["+test=traffic", "+test=far", "+test=wrap", "+test=reset"]
