@@ -597,6 +597,177 @@ every depth. The top's planned size is corrected from 10,000 cells to about
 egress FIFOs and their stations, about 6,700 flops for four ports, and every
 data flop has a synchronous reset. Nothing was padded or cut.
 
+The plan counted synthesized cells, but the layout adds many more. The
+figures below come from run E4, commit d376931, and you can count them again
+with ``scripts/cell_classes.py`` on each stage's netlist or DEF. A cell here
+is any standard cell other than a tap or filler, which is also what sign-off
+reports as placed cells. SRAMs and partitions are not counted. The engine
+column is 4 x slice + scheduler + top, and the top counts its own cells only.
+Detailed routing adds no cells, and fill comes only at the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice
+     - Scheduler
+     - Top
+     - Engine
+   * - Synthesis
+     - 19,336
+     - 17,325
+     - 14,763
+     - 109,432
+   * - Floorplan
+     - 19,336
+     - 17,325
+     - 14,763
+     - 109,432
+   * - Global placement
+     - 22,486
+     - 18,718
+     - 17,526
+     - 126,188
+   * - Placement
+     - 22,419
+     - 18,672
+     - 17,584
+     - 125,932
+   * - Clock tree
+     - 28,511
+     - 19,976
+     - 20,402
+     - 154,422
+   * - Global route
+     - 32,116
+     - 20,384
+     - 20,656
+     - 169,504
+   * - Routed ECO
+     - 32,145
+     - 20,384
+     - 20,670
+     - 169,634
+   * - Final
+     - 32,145
+     - 20,384
+     - 20,670
+     - 169,634
+   * - Taps, from the floorplan on
+     - 5,276
+     - 4,187
+     - 13,833
+     - 39,124
+   * - Fillers, final
+     - 445,484
+     - 329,591
+     - 3,476,811
+     - 5,588,338
+
+The final netlists hold these cells by origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Scheduler
+     - Top
+     - Engine
+   * - Synthesized logic, registers aside
+     - 10,113
+     - 11,500
+     - 7,249
+     - 59,201
+   * - Registers
+     - 8,754
+     - 5,566
+     - 7,227
+     - 47,809
+   * - Clock gates
+     - 284
+     - 109
+     - 163
+     - 1,408
+   * - Spares and their tie cells
+     - 78
+     - 0
+     - 0
+     - 312
+   * - Port buffers
+     - 463
+     - 391
+     - 1,358
+     - 3,601
+   * - Clock tree buffers
+     - 1,160
+     - 395
+     - 288
+     - 5,323
+   * - SRAM clock buffers
+     - 12
+     - 12
+     - 0
+     - 60
+   * - Clock trunk and branches
+     - 0
+     - 0
+     - 8
+     - 8
+   * - Clock delay chains
+     - 0
+     - 0
+     - 34
+     - 34
+   * - Hold buffers to an SRAM input
+     - 1,729
+     - 61
+     - 0
+     - 6,977
+   * - Hold buffers to a scan input
+     - 3,857
+     - 781
+     - 395
+     - 16,604
+   * - Other hold buffers
+     - 2,071
+     - 166
+     - 165
+     - 8,615
+   * - Repair cells
+     - 3,595
+     - 1,403
+     - 3,781
+     - 19,564
+   * - Tie cells added in the layout
+     - 29
+     - 0
+     - 2
+     - 118
+   * - Placed cells
+     - 32,145
+     - 20,384
+     - 20,670
+     - 169,634
+
+Registers include the top's four reset synchronizer flops, which stay off the
+scan chains. A hold buffer counts against an SRAM input or a scan input when
+that pin is on its output or at the end of the chain of hold buffers that it
+feeds. Repair cells are the buffers and inverters of slew, load and setup
+repair and the gates of the cones that routed repair rebuilt (152 in a slice,
+234 in the top).
+
+The plan's 116,000 cells (4 x 22,000 + 18,000 + 10,000) held at synthesis,
+which gave 109,432. The layout then adds 60,202 cells, so the engine has
+169,634 placed cells (4 x 32,145 + 20,384 + 20,670), about 46% over the plan.
+Hold buffers make up 32,196 of them and repair cells 19,564. The slice grows
+most, by 66%, because it carries 7,657 hold buffers, 5,586 of them in front of
+SRAM inputs and scan inputs. The top held 24,131 cells, 4,020 of them hold
+buffers, until its hold repair stopped padding ends that already met the
+margin (run T4). The planned size is therefore corrected to 32,145 cells a
+slice, 20,384 for the scheduler and 20,670 for the top's own logic, 169,634 in
+all. With 39,124 taps the engine has 208,758 cells before fill.
+
 Slice internals
 ---------------
 
