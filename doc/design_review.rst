@@ -45,10 +45,11 @@ Findings
        scheduler's input until it is less than 512 past, and counted. The
        plan moved it to the wheel's last slot instead, which releases it
        early (second review, case 3).
-     - Bench runs workload (64-byte packets at delay 300 and jitter 300,
-       65-byte packets at delay 400), far and far_held (descriptors held
-       behind a far one become late, are counted, and keep each flow's
-       order). Message model.
+     - Bench runs far (64-byte packets at delay 300 and jitter 300,
+       65-byte packets at delay 400, no ingress stall, and a descriptor 700
+       slots past the releaser that leaves no earlier than its slot) and
+       far_held (descriptors held behind a far one become late, are
+       counted, and keep each flow's order). Message model.
    * - DR-3
      - serious
      - Wheel entries carried a turn tag. After a reset, with random SRAM
@@ -218,9 +219,9 @@ Each held for the plan, and the specification now settles it.
        nothing contending for the port.
      - The releaser finds the next occupied slot that is due from the
        occupancy flops and jumps to it, or to the current slot when none is.
-     - Message model and pipeline model. Bench run slot_lists (301 packets
-       in one slot, then one packet due after they drain, released within
-       16 cycles).
+     - Message model and pipeline model. Bench run far (301 packets of one
+       flow clamped into one slot, then a lone packet due after they drain,
+       released within 16 cycles).
    * - 5
      - serious
      - Reset assertion passed straight through the synchronizer into

@@ -1493,6 +1493,125 @@ module impairment_engine_tb;
     compare_free_descriptors(when);
   endtask
 
+  // Pick a seed whose loss draws (bit 15 of G0 at a loss probability of one half) differ from the old
+  // sequence's in at least one packet, wherever among the waiting packets the load could fall
+  function automatic logic [31:0] distinct_seed(logic [31:0] old_state, int packets);
+    for (logic [31:0] candidate = 32'h5EED_0001; candidate != 0; candidate++) begin
+      bit distinct;
+      distinct = 1;
+      for (int split = 0; split < packets && distinct; split++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        bit differs;
+        old_value = old_state;
+        new_value = candidate;
+        differs = 0;
+        for (int k = 0; k < split; k++) old_value = xorshift(old_value);
+        for (int k = split; k < packets; k++) begin
+          old_value = xorshift(old_value);
+          new_value = xorshift(new_value);
+          if (old_value[15] != new_value[15]) differs = 1;
+        end
+        if (!differs) distinct = 0;
+      end
+      if (distinct) return candidate;
+    end
+    return 32'h5EED_0001;
+  endfunction
+
+  // Write SEED0 while packets of port p wait for their draws. Egress is held until the buffer is full, so that
+  // the next packets pass their last beat but cannot be written, and their draws wait.
+  task automatic seed_write_backlog(int p);
+    localparam int BACKLOG = 6;
+    nie_packet waiting[$];
+    nie_packet filler[$];
+    nie_axi_request request;
+    logic [31:0] free;
+    logic [31:0] free_again;
+    logic [31:0] old_state;
+    logic [31:0] new_seed;
+    logic [15:0] seed_address;
+    int left;
+    int ready_count;
+    longint beats_before;
+    int quiet;
+
+    progress($sformatf("port %0d: seed write with packets waiting for their draws", p));
+    wait_ingress();
+    drain();
+
+    // Resolve earlier seed writes first. A packet that ended during one of them may have stepped the new seed, so
+    // the model can trail the generators by a step, which the draws below would show as shifted outcomes.
+    check_generators(p);
+    write_profile(p, 44, make_profile(.delay(4), .loss_good(32768)));
+    write_profile(p, 46, make_profile(.delay(4), .jitter(6), .duplicate_prob(20000)));
+
+    // Fill most of the buffer with egress held
+    tx_mode[p] = 2;
+    issue_bound[p] = 0;
+    for (int n = 0; n < 3; n++) filler.push_back(send(p, 45, 8192));
+    while (!filler[$].decided) clocks(16);
+    free = 0;
+    free_again = 1;
+    while (free !== free_again) begin
+      clocks(200);
+      read_ok(slice_address(p, FREE_CELLS), free);
+      clocks(64);
+      read_ok(slice_address(p, FREE_CELLS), free_again);
+    end
+
+    // Take the remaining cells exactly, then queue packets that find no cell
+    progress($sformatf("port %0d: %0d cells free with egress held, filling them", p, free));
+    left = free;
+    while (left > 0) begin
+      int cells;
+      cells = (left > 128) ? 128 : left;
+      filler.push_back(send(p, 45, 64 * cells));
+      left -= cells;
+    end
+    while (!filler[$].decided) clocks(4);
+    old_state = model[p].generator[0];
+    for (int n = 0; n < BACKLOG; n++) waiting.push_back(send(p, 44, 16));
+    quiet = 0;
+    while (quiet < 200) begin
+      beats_before = rx_beats_moved[p];
+      clocks(10);
+      quiet = (rx_beats_moved[p] == beats_before) ? quiet + 10 : 0;
+    end
+    read_ok(slice_address(p, FREE_CELLS), free);
+    ready_count = 0;
+    foreach (waiting[i]) if (waiting[i].decided) ready_count++;
+    if (free != 0 || ready_count != BACKLOG)
+      fail($sformatf("port %0d: %0d of %0d packets past their last beat with %0d cells free", p, ready_count, BACKLOG,
+                     free));
+
+    // Write the seed, then let the waiting packets draw
+    new_seed = distinct_seed(old_state, BACKLOG);
+    progress($sformatf("port %0d: writing SEED0 %h with %0d packets waiting", p, new_seed, ready_count));
+    seed_window_count[p][0] = 0;
+    // Take the address into a variable, because the simulator passed 0 for a function call among the
+    // constructor's arguments
+    seed_address = slice_address(p, SEED0);
+    request = new(seed_address, new_seed);
+    write_requests.push_back(request);
+    clocks(100);
+
+    // Packets that end during the write may take either seed, so their flow uses no G0 draw
+    for (int n = 0; n < 6; n++) void'(send(p, 46, 16));
+    tx_mode[p] = 0;
+    while (!request.done) clocks(1);
+    if (request.response != OKAY) fail($sformatf("port %0d: SEED0 write under a backlog: response %0d", p,
+                                                 request.response));
+    wait_ingress();
+    clocks(100);
+    progress($sformatf("port %0d: %0d packets ended while SEED0 was written", p, seed_window_count[p][0]));
+    issue_bound[p] = 1;
+
+    // Resolve where the load fell among those packets, then check the new sequence
+    check_generators(p);
+    for (int n = 0; n < 12; n++) void'(send(p, 44, 16, 4));
+  endtask
+
   // Runs
   task automatic run_workload();
     int lengths[9] = '{64, 65, 97, 129, 1500, 64, 65, 97, 129};
@@ -2073,6 +2192,7 @@ module impairment_engine_tb;
     if (port_packets[0][long_packet.seq + 1].started) fail("port 0 took a new packet while disabled");
     if (rx_tready[0] !== 1'b0) fail("rx0_tready high while the port is disabled and idle");
     write_ok(slice_address(0, CTRL), 1);
+    seed_write_backlog(0);
     finish_checks();
   endtask
 
