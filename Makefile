@@ -281,3 +281,29 @@ build/%/final.gds: build/%/final.odb scripts/def_to_gds.py $$(foreach block,$$($
 	    $(foreach block,$($*_BLOCKS),--block-gds build/$(block)/final.gds) \
 	    --allow-empty 'fakeram.*' --out $@ > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
 	@grep -E '^gds: [0-9]|ERROR|wrote' build/$*/gds.log
+
+# Late change: the frozen sources copied, with every patch of eco/ applied
+# The copy is made again whenever a source or a patch changes, and a patch that
+# does not apply exactly stops the build.
+ECO_SOURCES = rtl model tb formal doc designs
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+build/eco_src/sources.stamp: stamp-always
+	$(call content_stamp,$(sort $(shell find $(ECO_SOURCES) -type f)) $(ECO_PATCHES),$(ECO_SOURCES))
+
+build/eco_src/patches.log: build/eco_src/sources.stamp
+	rm -rf $@ $(addprefix build/eco_src/,$(ECO_SOURCES))
+	cp -r $(ECO_SOURCES) build/eco_src/
+	@status=0; for file in $(ECO_PATCHES); do \
+	    echo "eco: applying $$file"; \
+	    patch -d build/eco_src -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$file || { echo "eco: FAIL: $$file does not apply"; status=1; break; }; \
+	done > $@.new 2>&1; cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; mv $@.new $@
+
+eco-sources: build/eco_src/patches.log
+
+# Protocol models on the patched copy
+eco-model: build/eco_src/patches.log
+	$(MAKE) -C build/eco_src/formal THREADS=$(THREADS)
+
+.PHONY: eco-sources eco-model

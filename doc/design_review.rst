@@ -233,3 +233,154 @@ Each held for the plan, and the specification now settles it.
        assertion is synchronous as well as release.
      - Bench runs cfg_reset and core_reset (a write completes whole or not
        at all, and a reset takes effect three edges after it is sampled).
+
+Late change review
+------------------
+
+The plan of the late change (the document "Reorder delay from the profile")
+was reviewed by working cases through it, without the RTL, bench or flow.
+No fault of the behaviour was found. The faults lie in the directed tests,
+the netlist flow and the sign-off scope. The RTL, model, message model and
+bench changes are checked on the patched copy that ``make eco-sources``
+builds. The netlist change, its flow and its sign-off configuration were not
+part of that work, so their rows are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - medium
+     - The cut of ``reorder_extra`` to 511 was tested with fields 512 and
+       4,095 only. A cut that leaves out bit 10 or bit 11 passed them, and
+       gave field 1,024 an offset of 0 with no count.
+     - Fields 1,023, 1,024 and 2,048 are tested beside 0, 1, 511, 512 and
+       4,095, and fields 479, 480 and 481 at delay 20 give offsets of 499,
+       exactly 500 and 501 (cut and counted).
+     - Bench run limits, phase "reorder_extra from 0 to 4095 at the offset
+       cap", packet by packet and with ``SATURATED_PACKETS``. A cut without
+       bit 10, and one without bit 11, each fail it. The mutant draw does
+       not land on the cut.
+   * - 2
+     - medium
+     - A profile rewrite that changed ``reorder_extra`` alone could not
+       tell a mixed entry from the new one, and "old or new" accepted a
+       field read at the draw instead of at the first beat.
+     - One write changes delay (200 to 10) and ``reorder_extra`` (100 to
+       0). Packets of the flow are already drawn, past their last beat but
+       not drawn, long with the first beat before ``AWVALID`` and the last
+       after ``BVALID``, between ``AWVALID`` and ``BVALID``, and after
+       ``BVALID``. Only those between take either entry. Packets that wait
+       for their draws leave only after the full buffer drains, which hides
+       their slots, so there the new entry also duplicates every packet.
+     - Bench run config, phases "rewritten with packets waiting for their
+       draws" (port 1) and "rewritten during a long packet" and "rewritten
+       while its packets arrive" (port 2).
+   * - 3
+     - medium
+     - The place stage cannot legalize new cells into a database whose free
+       sites hold locked fillers.
+     - Open. Remove the fillers in the edit stage, fill again in the finish
+       stage, and count moved and resized cells without fillers.
+     - The ECO's placement check and the 5% goal, not yet run.
+   * - 4
+     - medium
+     - Nothing legalizes after the repair stage and nothing repairs after
+       routing, on new hold paths with +8.2 ps of slack.
+     - Open. Repair in both modes, legalize, route, and repair again after
+       routing.
+     - Timing of the ECO database in every mode and corner, not yet run.
+   * - 5
+     - medium
+     - The ``[frozen]`` table keeps pins and outline but not the macros.
+     - Open. List each macro's place and orientation from run R6, or run
+       the floorplan check on the ECO database.
+     - The ECO configuration's ``[frozen]`` check, not yet written.
+   * - 6
+     - medium
+     - The ECO's sign-off leaves out the scan shift simulation, the
+       four-state reset check, flat timing, the floorplan check and the
+       bench on the ECO netlist.
+     - Open. Run them on the ECO views and the rebuilt top, with the chain
+       lengths of run R6 plus 96 flops.
+     - Not yet run.
+   * - 7
+     - medium
+     - Equivalence against a new synthesis of the patched RTL proves
+       nothing about that netlist, and its clock gates are grouped anew.
+     - Open. Prove the ECO netlist against the patched RTL directly.
+     - The ECO configuration's equivalence check, not yet run.
+   * - 8
+     - medium
+     - No case had a packet that is not reordered in a flow with a large
+       ``reorder_extra``, and an order exemption keyed on the flow's
+       probability would check no order at all.
+     - A flow of delay 0, J 400, ``reorder_prob`` 32,768 and
+       ``reorder_extra`` 4,095. The overtake case asserts a clamped packet
+       that is not reordered and an unclamped reordered packet with L later
+       than its slot. Every order exemption is keyed on the model's decision
+       for the packet.
+     - Bench run fates, phase "reordered packets against their flows". An
+       extra delay added to every packet fails the run.
+   * - 9
+     - medium
+     - CI does not run the patched design, so a later change that breaks a
+       patch shows only in a full sign-off.
+     - Open. Add ``make eco-sources`` and the ECO configuration's
+       ``lock,design,bench`` run to CI.
+     - CI, not yet changed.
+   * - 10
+     - low
+     - The 12 new registers of an entry fit its four clock gates (13 free
+       places), so no gate needs to go past 32.
+     - Open. Spread the registers over the gates by free places.
+     - Clock slew and hold after repair, not yet run.
+   * - 11
+     - low
+     - The 12 shared AND2 gates, not the new registers, load the profile
+       read data nets.
+     - Open. Give the AND2 gates and their outputs the hold buffering of
+       the neighbouring bits.
+     - Hold at the fast corner, not yet run.
+   * - 12
+     - low
+     - The top takes the frozen LEF, although the incremental route can
+       change obstructions and antenna data.
+     - Open. Compare the new LEF with the frozen one and use the new one if
+       they differ.
+     - Routing, antenna and DRC of the rebuilt top, not yet run.
+   * - 13
+     - low
+     - "Rebuild the top" can also mean a new top layout, and a new leaf
+       buffer can move the slice's insertion delay that sizes the trunk.
+     - Open. Reload the top's routed database with the new slice views,
+       extract and time it, and compare the insertion delay.
+     - Flat timing of the rebuilt top, not yet run.
+   * - 14
+     - low
+     - The plan's table of offsets has ranges that go negative where delay
+       and jitter exceed 500 slots.
+     - The interface document states the cut on the whole sum, delay +
+       jitter + ``reorder_extra`` of a reordered packet. The plan's table
+       still needs the same change.
+     - No test is needed.
+   * - 15
+     - low
+     - The far rule's lag of "more than 5 slots" is one slot off.
+     - None. The sentence is in the frozen specification and the change
+       does not touch the far rule.
+     - Bench runs far and far_held, unchanged.
+   * - 16
+     - low
+     - The message model's clamp and order check change, but no model run
+       was planned.
+     - The message model on the patched copy (``make eco-model``) passes
+       with 5,334,857 states in under 200 s on 3 threads, against the
+       frozen model's 4,744,284. A copy with no clamp at all fails the order
+       check within 4 s, so the check has effect.
+     - Message model on the patched copy.
