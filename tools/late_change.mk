@@ -2,7 +2,11 @@
 
 # Each stage reads the last one's database under build/eco/<level>/, and the
 # first reads the signed-off build/<level>/final.odb.
-late_change_environment = $(layout_environment) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)'
+# The change's repairs pad only the ends that miss the hold margin. With the
+# repair's default, which also pads ends that meet it, they added 485 hold
+# buffers to the 181 cells of the change.
+late_change_HOLD_ARGS = -hold_missed_only
+late_change_environment = $(layout_environment) HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENT='$(LAYER_ADJUSTMENT)' HOLD_ARGS='$(late_change_HOLD_ARGS)'
 
 # Netlist edit
 # The edit starts from the signed-off database, which make rebuilds from the
@@ -24,7 +28,7 @@ build/eco/%/place.odb: build/eco/%/place.stamp
 
 # Repair of the changed logic at the slow and fast corners
 build/eco/%/repair.stamp: stamp-always build/eco/%/place.odb
-	$(call content_stamp,build/eco/$*/place.odb flow/load_corners.tcl flow/late_change/cone.tcl flow/late_change/repair.tcl $(call sdc_of,$*),$(HOLD_MARGIN))
+	$(call content_stamp,build/eco/$*/place.odb flow/load_corners.tcl flow/late_change/cone.tcl flow/late_change/repair.tcl $(call sdc_of,$*),$(HOLD_MARGIN) $(late_change_HOLD_ARGS))
 
 build/eco/%/repair.odb: build/eco/%/repair.stamp
 	$(late_change_environment) $(LAYOUT) flow/late_change/repair.tcl > build/eco/$*/repair.log 2>&1 || { tail -20 build/eco/$*/repair.log; exit 1; }
@@ -32,7 +36,7 @@ build/eco/%/repair.odb: build/eco/%/repair.stamp
 
 # Route of the changed nets, repair on their extracted wires
 build/eco/%/route.stamp: stamp-always build/eco/%/repair.odb
-	$(call content_stamp,build/eco/$*/repair.odb flow/late_change/cone.tcl flow/late_change/route.tcl $(call sdc_of,$*),$(HOLD_MARGIN) $(LAYER_ADJUSTMENT) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
+	$(call content_stamp,build/eco/$*/repair.odb flow/late_change/cone.tcl flow/late_change/route.tcl $(call sdc_of,$*),$(HOLD_MARGIN) $(late_change_HOLD_ARGS) $(LAYER_ADJUSTMENT) $(call routing_layers_of,$*) $(call clock_layers_of,$*))
 
 build/eco/%/route.odb: build/eco/%/route.stamp
 	$(late_change_environment) $(LAYOUT) flow/late_change/route.tcl > build/eco/$*/route.log 2>&1 || { tail -20 build/eco/$*/route.log; exit 1; }
