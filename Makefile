@@ -3,6 +3,7 @@
 all: $(addprefix picture-,impairment_slice release_scheduler impairment_engine)
 
 include tools/flow.mk
+include tools/late_change.mk
 
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
@@ -306,4 +307,45 @@ eco-sources: build/eco_src/patches.log
 eco-model: build/eco_src/patches.log
 	$(MAKE) -C build/eco_src/formal THREADS=$(THREADS)
 
-.PHONY: eco-sources eco-model
+# Lock, design and bench checks of the patched copy, as CI runs them
+eco-test: build/eco_src/patches.log
+	signoff run signoff/impairment_slice_eco.toml --only lock,design,bench --out build/signoff/impairment_slice_eco-test -j $(THREADS)
+
+.PHONY: eco-sources eco-model eco-test
+
+# Late change on the signed-off slice, as an ECO on its routed database
+# The stages are in tools/late_change.mk. late-change-checks proves the result
+# against the RTL in LATE_CHANGE_RTL, and needs make eco-sources for the default.
+late-change: build/eco/impairment_slice/final.gds build/eco/impairment_slice/final_views.log \
+    build/eco/impairment_slice/shift.log build/eco/impairment_slice/changes.log
+late-change-checks: build/eco/impairment_slice/equivalence.log late-change-scan-shift late-change-floorplan
+
+# Cells moved or resized, at most 5% of the standard cells, and macros, pins
+# and outline kept, against the signed-off layout
+build/eco/%/changes.log: build/eco/%/final.odb flow/late_change/changes.py
+	$(PYTHON) flow/late_change/changes.py --before build/$*/final.def --after build/eco/$*/final.def --share 5 > $@.new 2>&1; \
+	    status=$$?; grep -v '^changes: \(moved\|resized\) ' $@.new; mv $@.new $@; exit $$status
+
+# GDS of the changed level, merged as for the signed-off one
+build/eco/%/final.gds: build/eco/%/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def build/eco/$*/final.def --top $* --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$($*_MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeram.*' --out $@ > build/eco/$*/gds.log 2>&1 || { tail -20 build/eco/$*/gds.log; exit 1; }
+	@grep -E '^gds: [0-9]|ERROR|wrote' build/eco/$*/gds.log
+
+# Scan shift through every chain of the changed netlist
+late-change-scan-shift: build/eco/impairment_slice/final.odb
+	NETLIST=build/eco/impairment_slice/final.v OUT=build/eco/scan THREADS=$(THREADS) \
+	    tools/run_scan_shift.sh impairment_slice '$(impairment_slice_SCAN_CHAINS)' '$(impairment_slice_MACROS)'
+
+# Floorplan and scan checks of the changed layout
+# The check reads build/<level>/<stage>.def, so the stage names the ECO's DEF from there.
+late-change-floorplan: build/eco/impairment_slice/final.odb
+	MODULE=impairment_slice MACROS='$(impairment_slice_MACROS)' BLOCKS= SCAN_CHAINS='$(impairment_slice_SCAN_CHAINS)' STAGE=../eco/impairment_slice/final \
+	    ROUTING_LAYERS=$(call routing_layers_of,impairment_slice) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	    > build/eco/impairment_slice/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(pass|FAIL|check_floorplan)' build/eco/impairment_slice/check_floorplan.log; exit $$status
+
+.PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan
