@@ -239,7 +239,8 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	    grep -E '^(FAIL|check_floorplan)' build/$(level)/check_floorplan_final.log;) \
 	exit $$status
 
-# Every level rebuilt to GDS, its whole sign-off, then the project's own checks
+# Every level rebuilt to GDS, its whole sign-off, then the project's own checks,
+# then the late change with its own sign-off configurations and checks
 # The sign-off runs go one at a time, and every check runs whatever failed
 # before it, so one pass lists every miss. Each run records its figures in
 # runs/signoff.csv, which is committed after a run from a clean checkout.
@@ -256,6 +257,13 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(i
 	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
 	    echo "signoff: $$check"; $(MAKE) $$check || status=1; \
 	done; \
+	echo "signoff: late change"; $(MAKE) late-change late-change-checks || status=1; \
+	for config in impairment_slice_eco impairment_engine_eco; do \
+	    echo "signoff: $$config"; \
+	    signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-$$config.log 2>&1 || status=1; \
+	    tail -2 build/signoff-$$config.log; \
+	done; \
+	echo "signoff: flat-timing-eco"; $(MAKE) flat-timing-eco || status=1; \
 	exit $$status
 
 .PHONY: vt-share check-floorplan-final signoff
@@ -317,8 +325,13 @@ eco-test: build/eco_src/patches.log
 # The stages are in tools/late_change.mk. late-change-checks proves the result
 # against the RTL in LATE_CHANGE_RTL, and needs make eco-sources for the default.
 late-change: build/eco/impairment_slice/final.gds build/eco/impairment_slice/final_views.log \
-    build/eco/impairment_slice/shift.log build/eco/impairment_slice/changes.log
-late-change-checks: build/eco/impairment_slice/equivalence.log late-change-scan-shift late-change-floorplan
+    build/eco/impairment_slice/shift.log build/eco/impairment_slice/changes.log build/eco/impairment_engine/final.gds
+late-change-checks: build/eco/impairment_slice/equivalence.log late-change-scan-shift late-change-floorplan late-change-reset-x
+
+# Control outputs known after reset, on the patched RTL of the slice and the top
+late-change-reset-x: build/eco_src/patches.log
+	RTL=$(abspath build/eco_src/rtl) OUT=build/eco/reset/impairment_slice tools/run_reset_x.sh impairment_slice
+	RTL=$(abspath build/eco_src/rtl) OUT=build/eco/reset/impairment_engine tools/run_reset_x.sh impairment_engine
 
 # Cells moved or resized, at most 5% of the standard cells, and macros, pins
 # and outline kept, against the signed-off layout
@@ -348,4 +361,23 @@ late-change-floorplan: build/eco/impairment_slice/final.odb
 	    > build/eco/impairment_slice/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(pass|FAIL|check_floorplan)' build/eco/impairment_slice/check_floorplan.log; exit $$status
 
-.PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan
+# The top on the changed slice
+# The top's own layout stays as signed off, with the changed slice's layout
+# merged in; its abstract and pins are byte for byte the signed-off ones.
+build/eco/impairment_engine/final.gds: build/impairment_engine/final.odb build/eco/impairment_slice/final.gds \
+    build/release_scheduler/final.gds scripts/def_to_gds.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/def_to_gds.py --def build/impairment_engine/final.def --top impairment_engine --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef build/eco/impairment_slice/impairment_slice.lef --lef build/release_scheduler/release_scheduler.lef \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --block-gds build/eco/impairment_slice/final.gds --block-gds build/release_scheduler/final.gds \
+	    --allow-empty 'fakeram.*' --out $@ > build/eco/impairment_engine/gds.log 2>&1 || { tail -20 build/eco/impairment_engine/gds.log; exit 1; }
+	@grep -E '^gds: [0-9]|ERROR|wrote' build/eco/impairment_engine/gds.log
+
+# Flat timing of the top with the changed slice, in every mode and corner
+flat-timing-eco: build/eco/impairment_slice/final.odb build/impairment_engine/final.odb build/release_scheduler/final.odb
+	LEVEL_DIRS=impairment_slice=build/eco/impairment_slice TOP=impairment_engine OUT=build/eco/flat_timing \
+	    JOBS=$(FLAT_TIMING_JOBS) THREADS=$(THREADS) scripts/flat_timing.sh
+
+.PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan late-change-reset-x flat-timing-eco

@@ -74,11 +74,23 @@ set macros [lsort -unique [concat {*}[lmap module $modules { dict get $macros_of
 # List the netlists and parasitics
 # Each entry of parasitics is a SPEF and the instance it belongs to, empty
 # for the top's own nets.
-set netlists [lmap module $modules { string cat build/$module/final.v }]
-set parasitics [list [list build/$top/final.spef ""]]
+# LEVEL_DIRS names another build folder for a level, as "level=folder".
+set level_dirs [expr {[info exists ::env(LEVEL_DIRS)] ? $::env(LEVEL_DIRS) : ""}]
+set dir_of {}
+foreach module $modules {
+    dict set dir_of $module build/$module
+}
+foreach pair $level_dirs {
+    lassign [split $pair =] module dir
+    if {![dict exists $dir_of $module]} { error "LEVEL_DIRS names '$module', which is no level of $top" }
+    dict set dir_of $module $dir
+    step "taking $module from $dir"
+}
+set netlists [lmap module $modules { string cat [dict get $dir_of $module]/final.v }]
+set parasitics [list [list [dict get $dir_of $top]/final.spef ""]]
 dict for {module instances} $instances_of {
     foreach instance $instances {
-        lappend parasitics [list build/$module/final.spef $instance]
+        lappend parasitics [list [dict get $dir_of $module]/final.spef $instance]
     }
 }
 
