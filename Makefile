@@ -381,3 +381,14 @@ flat-timing-eco: build/eco/impairment_slice/final.odb build/impairment_engine/fi
 	    JOBS=$(FLAT_TIMING_JOBS) THREADS=$(THREADS) scripts/flat_timing.sh
 
 .PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan late-change-reset-x flat-timing-eco
+
+# Hand-off view set of the signed-off design and of the late change
+# These targets copy what is built and rebuild nothing. A missing file stops
+# them with the target that builds it, and leaves no partial set behind.
+VIEWS_BUILD ?= build
+views: scripts/handoff.py
+	$(PYTHON) scripts/handoff.py signoff --build $(VIEWS_BUILD)
+views-eco: scripts/handoff.py
+	$(PYTHON) scripts/handoff.py eco --build $(VIEWS_BUILD)
+
+.PHONY: views views-eco

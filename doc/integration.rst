@@ -48,6 +48,69 @@ The sign-off command's reports of each level are in
 ``build/signoff/<level>/report.json`` after ``make signoff``, and the runs that
 made the figures are recorded in ``runs/``.
 
+Hand-off set
+~~~~~~~~~~~~
+
+``make views`` collects what you need to integrate the engine into
+``build/handoff/signoff/``. It copies the views that are already built and
+rebuilds nothing. If any file of the set is missing or empty, it lists each
+one with the make target that builds it, exits with an error and leaves the
+previous set as it was. ``VIEWS_BUILD`` names another build root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``gds/``
+     - Layout of the engine, with its partitions merged in, and of each
+       partition
+   * - ``lef/``, ``lib/``
+     - Abstract of every level, and its timing views at the slow, typical and
+       fast corners
+   * - ``netlist/``
+     - Routed netlist of every level
+   * - ``spef/``
+     - Parasitics of every level at SS, TT and FF
+   * - ``sdc/``
+     - Constraints of every level in mission mode (``func``) and scan shift
+       (``shift``)
+   * - ``pins/``
+     - Pin file of each partition (pin, layer, side and location, from its
+       abstract) and its port budgets in each mode (input and output delays,
+       from its constraints)
+   * - ``signoff/``
+     - Verdict, figures and failed or open checks of each level's sign-off
+       report
+   * - ``MANIFEST``
+     - Size, SHA-256 and source of every file, with each level's sign-off
+       verdict and run folder
+
+The parasitics are the sign-off command's own extraction, taken from the
+run's ``parasitics/`` folder. Where a run kept none, the flow's
+``final.spef`` stands in, and the manifest says so on that file's line. The
+port budgets count from the mean arrival of the clock at the partition's port
+registers, as the constraints do. The constraints read that arrival with a
+procedure of the sign-off command's ``/opt/signoff/sdc.tcl``, so you need that
+file to load them.
+
+``make views-eco`` collects the same set after the late change into
+``build/handoff/eco/``. It takes the changed slice from
+``build/eco/impairment_slice/``, the top rebuilt on it from
+``build/eco/impairment_engine/``, and the scheduler as signed off. The late
+change keeps the outline and pins, so the top's signed-off abstract is used
+where its rebuild writes none. The sign-off reports are those of the late
+change's own configurations (``build/signoff/impairment_slice_eco/`` and
+``build/signoff/impairment_engine_eco/``), and each of them is required.
+
+The ``signoff`` set is the signed-off base design. The ``eco`` set is the
+design after the late change, and it is signed off only when its own sign-off
+configurations pass. In either set, a level counts as signed off only where
+the manifest gives it a PASS verdict. The targets warn, and the manifest
+notes, when a layout is newer than the report of its run or a partition's
+layout is newer than the engine's, because that run may not cover the views
+in the set.
+
 Outline and pins
 ----------------
 
