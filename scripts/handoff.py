@@ -50,8 +50,8 @@ def say(text):
 def layout_target(level, folder, stage):
     """Make target that writes a level's layout file."""
     if folder.startswith("eco/"):
-        if level == TOP:
-            return "built by the late change's top stage, which has no make target yet"
+        if level == TOP and stage != "gds":
+            return "not built yet: the top's netlist, parasitics and views on the changed slice have no make target"
         return "built by make late-change"
     return f"built by make {stage}-{level}"
 
