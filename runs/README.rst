@@ -59,3 +59,11 @@ The records below explain each run that decided something.
      - ``c3-own-checks-t3.rst``: own checks, flat timing and the spread IR analysis on the layouts of T3
    * - E2
      - ``e2-top-signoff.rst``: the top's whole sign-off run with recorded figures
+   * - E3, E4
+     - ``e4-make-signoff.rst``: ``make signoff`` from a clean checkout, every level's whole run and every own check
+   * - T4
+     - ``t4-top-hold-repair.rst``: where the top's 4,020 hold buffers were, and the repair that pads only misses
+   * - M1
+     - ``m1-benches.rst``: the scheduler's own bench, the slice's seed-write phase, and the models' counterexamples
+   * - L1, L2
+     - ``l1-late-change.rst``: the late change on the slice's signed-off database, and its sign-off

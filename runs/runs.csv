@@ -33,3 +33,14 @@ E2,2026-12-21,1c29f12,impairment_engine,whole sign-off run with --record (layout
 C3,2026-12-21,1c29f12,all levels,own checks on the routed levels of T3,,,,,,,,,,12 chains pass; SLVT share and floorplan check pass at every level
 F2,2026-12-21,1c29f12,impairment_engine,flat timing across both levels,22.3,0,10.1,,,,,,,every mode and corner passes; +37.6 ps setup and +39.9 ps hold across partition edges
 I1,2026-12-21,1c29f12,impairment_engine,static IR with spread partitions,,,,,,,,,,top 1.79% VDD and 1.77% VSS; whole engine 2.14% at worst
+E3,2026-12-21,2bb5485,all levels,make signoff from a clean checkout; stopped during the slice's whole run,,,,,,,,,,every level rebuilt bit for bit as R6 R7 and T3; stopped to take in the top's hold repair
+T4,2026-12-21,7eb12b2,impairment_engine,routed to GDS (flow extraction),20.2,0,10.1,none,0,298374,59,20670,12.0,hold repair pads only ends below the margin; 560 hold buffers (was 4020)
+E4,2026-12-21,d376931,impairment_slice,make signoff from a clean checkout: whole sign-off run,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS; mutants 27 of 30 and 17 of 20; IR 0.37%; 63.4 mW; layout equal to R6
+E4,2026-12-21,d376931,release_scheduler,make signoff from a clean checkout: whole sign-off run,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS; own bench lifts the draw to 26 of 30 and 19 of 20; IR 0.34%; 57.9 mW; layout equal to R7
+E4,2026-12-21,d376931,impairment_engine,make signoff from a clean checkout: whole sign-off run (layout of T4),27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: VDD 8.10% and VSS 7.28% at the slices' centre line); 27 checks pass; 320.2 mW; DRC on 603 of 3015 windows
+F3,2026-12-21,d376931,impairment_engine,flat timing across both levels (in E4),21.1,0,10.1,,,,,,,every mode and corner passes; +37.3 ps setup and +30.6 ps hold across partition edges
+I2,2026-12-21,d376931,impairment_engine,static IR with spread partitions (in E4),,,,,,,,,,top 1.79% VDD and 1.77% VSS; whole engine 2.14% at worst; the IR sum with the command's top figure fails at 8.44%
+C4,2026-12-21,d376931,all levels,own checks in E4,,,,,,,,,,flat timing spread IR scan shift (12 chains) reset SLVT and floorplan checks pass; the IR sum fails with the command's top figure; every bad case fails
+M1,2026-12-21,97f94fd,impairment_slice and impairment_engine,mutant draws with the seed-write phase,,,,,,,,,,slice 27 of 30 and 18 of 20; top 27 of 30 and 20 of 20
+L1,2026-12-21,f2fe489,impairment_slice,late change on the signed-off database (flow extraction),30.2,0,10.1,none,0,36144,55,32326,20.3,181 cells added; 2 resized; 0 moved; equivalence scan shift floorplan and reset checks pass; flat timing +21.1 ps and +10.1 ps
+L2,2026-12-21,f2fe489,impairment_slice,whole sign-off run of the changed slice,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS on its own configuration; frozen and goal pass; mutants 27 of 30 and 18 of 20

@@ -2,19 +2,20 @@ name,figure,value
 impairment_engine,bench_cycles,6677
 impairment_engine,bench_port_gbps,140.8
 impairment_engine,bench_release_latency_cycles,13
-impairment_engine,cell_area_um2,4244.11
+impairment_engine,cell_area_um2,3978.84
 impairment_engine,core_area_um2,293999
 impairment_engine,die_area_um2,298374
+impairment_engine,die_aspect,1.5
 impairment_engine,excepted_endpoints,28
 impairment_engine,exceptions,8
-impairment_engine,hold_slack_ns,0.015016
+impairment_engine,hold_slack_ns,0.009423
 impairment_engine,max_delays_ns,10.909
 impairment_engine,period_ns,0.909
-impairment_engine,power_mw,320.368
-impairment_engine,setup_slack_ns,0.031796
+impairment_engine,power_mw,320.18
+impairment_engine,setup_slack_ns,0.02768
 impairment_engine,synth_cells,14763
 impairment_engine,timed_endpoints,32944
-impairment_engine,wire_length_um,448020
+impairment_engine,wire_length_um,445303
 impairment_slice,bench_cycles,6677
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
@@ -30,6 +31,22 @@ impairment_slice,setup_slack_ns,0.02255
 impairment_slice,synth_cells,19336
 impairment_slice,timed_endpoints,38750
 impairment_slice,wire_length_um,543842
+impairment_slice_eco,bench_cycles,6677
+impairment_slice_eco,bench_port_gbps,140.8
+impairment_slice_eco,bench_release_latency_cycles,13
+impairment_slice_eco,cell_area_um2,5649.72
+impairment_slice_eco,cells_moved_or_resized,2
+impairment_slice_eco,core_area_um2,35151.2
+impairment_slice_eco,die_area_um2,36143.8
+impairment_slice_eco,excepted_endpoints,0
+impairment_slice_eco,exceptions,2
+impairment_slice_eco,hold_slack_ns,0.008241
+impairment_slice_eco,period_ns,0.909
+impairment_slice_eco,power_mw,63.4093
+impairment_slice_eco,setup_slack_ns,0.023742
+impairment_slice_eco,synth_cells,19515
+impairment_slice_eco,timed_endpoints,39134
+impairment_slice_eco,wire_length_um,546925
 release_scheduler,bench_cycles,6677
 release_scheduler,bench_port_gbps,140.8
 release_scheduler,bench_release_latency_cycles,13
