@@ -80,3 +80,27 @@ build/eco/%/equivalence.log: build/eco/%/final.odb tools/synth.tcl tools/equival
 	cp build/eco/$*/final.v build/eco/$*/proof/build/$*/global_place.v
 	cd build/eco/$*/proof && THREADS=$(THREADS) $(abspath tools/equivalence.sh) $* "$(late_change_sources)" '$($*_BLACKBOXES)' '$($*_MACROS)' '$($*_SCAN_CHAINS)' '$($*_PARAMETERS)' \
 	    > $(abspath $@).new 2>&1; status=$$?; cat $(abspath $@).new; mv $(abspath $@).new $(abspath $@); exit $$status
+
+# The top on the changed slice, a session a corner
+# It reads the signed-off top database with the changed slice's abstract and
+# views, writes the top's DEF, netlist, parasitics, abstract and timing views
+# under build/eco/impairment_engine, and fails when the DEF differs from the
+# signed-off one, since the change keeps the top's own layout.
+LATE_CHANGE_LEVEL_DIRS = impairment_slice=build/eco/impairment_slice
+late_change_top = impairment_engine
+
+build/eco/$(late_change_top)/final_views.log: build/$(late_change_top)/final.odb build/eco/impairment_slice/final_views.log \
+    $(foreach block,$($(late_change_top)_BLOCKS),build/$(block)/final_views.log) flow/load.tcl flow/late_change/top.tcl
+	@mkdir -p build/eco/$(late_change_top)
+	for corner in SS TT FF; do \
+	    MODULE=$(late_change_top) MACROS='$($(late_change_top)_MACROS)' BLOCKS='$($(late_change_top)_BLOCKS)' SDC=$(call sdc_of,$(late_change_top)) \
+	    LEVEL_DIRS='$(LATE_CHANGE_LEVEL_DIRS)' CORNER=$$corner $(LAYOUT) flow/late_change/top.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
+	done
+	cat $@.SS $@.TT $@.FF > $@.new
+	@if cmp -s build/$(late_change_top)/final.def build/eco/$(late_change_top)/final.def; then \
+	    echo "top: DEF equal to the signed-off top's" >> $@.new; \
+	else \
+	    diff build/$(late_change_top)/final.def build/eco/$(late_change_top)/final.def | head -20; \
+	    echo "top: FAIL: the DEF differs from the signed-off top's"; exit 1; \
+	fi
+	@mv $@.new $@; grep -E '^top:|^views:' $@
