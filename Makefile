@@ -325,7 +325,8 @@ eco-test: build/eco_src/patches.log
 # The stages are in tools/late_change.mk. late-change-checks proves the result
 # against the RTL in LATE_CHANGE_RTL, and needs make eco-sources for the default.
 late-change: build/eco/impairment_slice/final.gds build/eco/impairment_slice/final_views.log \
-    build/eco/impairment_slice/shift.log build/eco/impairment_slice/changes.log build/eco/impairment_engine/final.gds
+    build/eco/impairment_slice/shift.log build/eco/impairment_slice/changes.log build/eco/impairment_engine/final.gds \
+    build/eco/impairment_engine/final_views.log
 late-change-checks: build/eco/impairment_slice/equivalence.log late-change-scan-shift late-change-floorplan late-change-reset-x
 
 # Control outputs known after reset, on the patched RTL of the slice and the top
@@ -383,12 +384,14 @@ flat-timing-eco: build/eco/impairment_slice/final.odb build/impairment_engine/fi
 .PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan late-change-reset-x flat-timing-eco
 
 # Hand-off view set of the signed-off design and of the late change
-# These targets copy what is built and rebuild nothing. A missing file stops
-# them with the target that builds it, and leaves no partial set behind.
+# The timing views are brought up to date with their databases first, a
+# session a corner; the rest is copied as built. A sign-off report or other
+# file that is missing stops the copy with the target that builds it, and
+# leaves no partial set behind.
 VIEWS_BUILD ?= build
-views: scripts/handoff.py
+views: scripts/handoff.py $(if $(filter build,$(VIEWS_BUILD)),$(foreach level,$(LEVELS),build/$(level)/final_views.log))
 	$(PYTHON) scripts/handoff.py signoff --build $(VIEWS_BUILD)
-views-eco: scripts/handoff.py
+views-eco: scripts/handoff.py $(if $(filter build,$(VIEWS_BUILD)),build/eco/impairment_slice/final_views.log build/eco/impairment_engine/final_views.log)
 	$(PYTHON) scripts/handoff.py eco --build $(VIEWS_BUILD)
 
 .PHONY: views views-eco

@@ -50,8 +50,6 @@ def say(text):
 def layout_target(level, folder, stage):
     """Make target that writes a level's layout file."""
     if folder.startswith("eco/"):
-        if level == TOP and stage != "gds":
-            return "not built yet: the top's netlist, parasitics and views on the changed slice have no make target"
         return "built by make late-change"
     return f"built by make {stage}-{level}"
 
@@ -77,14 +75,7 @@ def plan(args):
         files[f"netlist/{level}.v"] = Source(os.path.join(level_dir, "final.v"), layout_target(level, folder, "final"))
 
         # Abstract
-        # The late change keeps the outline and pins, so its top may reuse the
-        # signed-off abstract when its own rebuild writes none.
-        lef = os.path.join(level_dir, f"{level}.lef")
-        if folder == f"eco/{TOP}" and not os.path.exists(lef):
-            files[f"lef/{level}.lef"] = Source(os.path.join(args.build, level, f"{level}.lef"), f"built by make final-{level}",
-                                              "signed-off abstract, outline and pins kept by the late change")
-        else:
-            files[f"lef/{level}.lef"] = Source(lef, layout_target(level, folder, "final"))
+        files[f"lef/{level}.lef"] = Source(os.path.join(level_dir, f"{level}.lef"), layout_target(level, folder, "final"))
 
         # Timing views
         for corner, role in CORNERS:
