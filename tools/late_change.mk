@@ -84,8 +84,8 @@ build/eco/%/equivalence.log: build/eco/%/final.odb tools/synth.tcl tools/equival
 # The top on the changed slice, a session a corner
 # It reads the signed-off top database with the changed slice's abstract and
 # views, writes the top's DEF, netlist, parasitics, abstract and timing views
-# under build/eco/impairment_engine, and fails when the DEF differs from the
-# signed-off one, since the change keeps the top's own layout.
+# under build/eco/impairment_engine, and fails when the DEF or the netlist
+# differs from the signed-off one, since the change keeps the top's own layout.
 LATE_CHANGE_LEVEL_DIRS = impairment_slice=build/eco/impairment_slice
 late_change_top = impairment_engine
 
@@ -97,10 +97,12 @@ build/eco/$(late_change_top)/final_views.log: build/$(late_change_top)/final.odb
 	    LEVEL_DIRS='$(LATE_CHANGE_LEVEL_DIRS)' CORNER=$$corner $(LAYOUT) flow/late_change/top.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
 	done
 	cat $@.SS $@.TT $@.FF > $@.new
-	@if cmp -s build/$(late_change_top)/final.def build/eco/$(late_change_top)/final.def; then \
-	    echo "top: DEF equal to the signed-off top's" >> $@.new; \
-	else \
-	    diff build/$(late_change_top)/final.def build/eco/$(late_change_top)/final.def | head -20; \
-	    echo "top: FAIL: the DEF differs from the signed-off top's"; exit 1; \
-	fi
+	@for file in final.def final.v; do \
+	    if cmp -s build/$(late_change_top)/$$file build/eco/$(late_change_top)/$$file; then \
+	        echo "top: $$file equal to the signed-off top's" >> $@.new; \
+	    else \
+	        diff build/$(late_change_top)/$$file build/eco/$(late_change_top)/$$file | head -20; \
+	        echo "top: FAIL: $$file differs from the signed-off top's"; exit 1; \
+	    fi; \
+	done
 	@mv $@.new $@; grep -E '^top:|^views:' $@
