@@ -209,6 +209,22 @@ ir-spread:
 	$(PYTHON) scripts/ir_sum.py --spread build/ir_spread/VDD.json --spread build/ir_spread/VSS.json $(IR_PARTITION_REPORTS) --out build/ir_spread || status=1; \
 	exit $$status
 
+# The same analysis on the late change: the changed slice's layout and power,
+# and the power of the top's own run on it
+IR_ECO_PARTITION_REPORTS = build/signoff/impairment_slice_eco/report.json build/signoff/release_scheduler/report.json
+ir_eco_environment = OUT=build/eco/ir_spread TOP_RUN=build/signoff/impairment_engine_eco \
+    DEF_impairment_slice=build/eco/impairment_slice/final.def RUN_impairment_slice=build/signoff/impairment_slice_eco
+ir-spread-eco: THREADS = 4
+ir-spread-eco:
+	@mkdir -p build/eco/ir_spread
+	@status=0; \
+	RAIL=VDD $(ir_eco_environment) $(LAYOUT) scripts/ir_spread.tcl > build/eco/ir_spread/VDD.log 2>&1 & vdd=$$!; \
+	RAIL=VSS $(ir_eco_environment) $(LAYOUT) scripts/ir_spread.tcl > build/eco/ir_spread/VSS.log 2>&1 & vss=$$!; \
+	wait $$vdd || status=1; wait $$vss || status=1; \
+	grep -h '^ir_spread: .* draw\|^ir_spread: V[DS][DS] \|^FAIL\|^Error' build/eco/ir_spread/VDD.log build/eco/ir_spread/VSS.log; \
+	$(PYTHON) scripts/ir_sum.py --spread build/eco/ir_spread/VDD.json --spread build/eco/ir_spread/VSS.json $(IR_ECO_PARTITION_REPORTS) --out build/eco/ir_spread || status=1; \
+	exit $$status
+
 # Partitions at twenty times their power must fail the spread IR check
 ir-spread-bad: THREADS = 4
 ir-spread-bad:
@@ -222,7 +238,7 @@ ir-spread-bad:
 	    grep '^FAIL' build/ir_spread/bad/VDD.log; echo "ir-spread-bad: failed for another reason as well"; exit 1; fi
 	@echo "ir-spread-bad: the bad case fails as it should"
 
-.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad
+.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-eco ir-spread-bad
 
 # SLVT share of each routed level
 vt-share: $(foreach level,$(LEVELS),build/$(level)/final.odb)
@@ -239,32 +255,17 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 	    grep -E '^(FAIL|check_floorplan)' build/$(level)/check_floorplan_final.log;) \
 	exit $$status
 
-# Every level rebuilt to GDS, its whole sign-off, then the project's own checks,
-# then the late change with its own sign-off configurations and checks
-# The sign-off runs go one at a time, and every check runs whatever failed
-# before it, so one pass lists every miss. Each run records its figures in
-# runs/signoff.csv, which is committed after a run from a clean checkout.
-SIGNOFF_THREADS ?= 8
+# Every level rebuilt to GDS, then scripts/make_signoff.sh: each level's whole
+# sign-off, the project's own checks, the late change with its own sign-off
+# configurations and checks, and the hand-off sets
+# The sign-off runs go one at a time at SIGNOFF_THREADS, with the checks that
+# read layouts alone beside them at LANE_THREADS. Each run records its figures
+# in runs/signoff.csv, which is committed after a run from a clean checkout.
+SIGNOFF_THREADS ?= 10
+LANE_THREADS ?= 2
 SIGNOFF_ARGS ?= --record
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)
-	@status=0; \
-	$(MAKE) bump-sources || status=1; \
-	for level in $(LEVELS); do \
-	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-$$level.log 2>&1 || status=1; \
-	    tail -2 build/signoff-$$level.log; \
-	done; \
-	for check in flat-timing flat-timing-bad ir-sum ir-sum-bad ir-spread ir-spread-bad scan-shift scan-shift-bad reset-x reset-x-bad vt-share check-floorplan-final; do \
-	    echo "signoff: $$check"; $(MAKE) $$check || status=1; \
-	done; \
-	echo "signoff: late change"; $(MAKE) late-change late-change-checks || status=1; \
-	for config in impairment_slice_eco impairment_engine_eco; do \
-	    echo "signoff: $$config"; \
-	    signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff-$$config.log 2>&1 || status=1; \
-	    tail -2 build/signoff-$$config.log; \
-	done; \
-	echo "signoff: flat-timing-eco"; $(MAKE) flat-timing-eco || status=1; \
-	exit $$status
+	SIGNOFF_THREADS=$(SIGNOFF_THREADS) LANE_THREADS=$(LANE_THREADS) THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/make_signoff.sh
 
 .PHONY: vt-share check-floorplan-final signoff
 
