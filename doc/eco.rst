@@ -203,8 +203,12 @@ writes a database of its own. You run them in this order:
    * - views
      - LEF, Liberty at each corner (one session a corner) and GDS
    * - top
-     - Rebuild the top on the changed slice views (netlist, Liberty, SPEF,
-       GDS). The LEF is unchanged, because the outline and pins are kept.
+     - Read the signed-off top database with the changed slice's abstract
+       and views, write the top's DEF, netlist, SPEF, abstract and Liberty
+       at each corner (one session a corner), stop if the DEF or the netlist
+       differs from the signed-off top's, and merge the GDS with the changed
+       slice's layout. The slice's LEF is unchanged, because the outline and
+       pins are kept.
 
 If detailed routing stops on a pin without access on nets that the edit did
 not touch, remove those nets' wires as well and route again.

@@ -52,10 +52,12 @@ Hand-off set
 ~~~~~~~~~~~~
 
 ``make views`` collects what you need to integrate the engine into
-``build/handoff/signoff/``. It copies the views that are already built and
-rebuilds nothing. If any file of the set is missing or empty, it lists each
-one with the make target that builds it, exits with an error and leaves the
-previous set as it was. ``VIEWS_BUILD`` names another build root.
+``build/handoff/signoff/``. It first brings each level's timing views up to
+date with its final database, a session a corner, and then copies the set as
+built. If any file of the set is missing or empty, such as a sign-off report,
+it lists each one with the make target that builds it, exits with an error
+and leaves the previous set as it was. ``VIEWS_BUILD`` names another build
+root, which is copied from as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +98,15 @@ file to load them.
 
 ``make views-eco`` collects the same set after the late change into
 ``build/handoff/eco/``. It takes the changed slice from
-``build/eco/impairment_slice/``, the top rebuilt on it from
-``build/eco/impairment_engine/``, and the scheduler as signed off. The late
-change keeps the outline and pins, so the top's signed-off abstract is used
-where its rebuild writes none. The sign-off reports are those of the late
-change's own configurations (``build/signoff/impairment_slice_eco/`` and
+``build/eco/impairment_slice/``, the top on it from
+``build/eco/impairment_engine/``, and the scheduler as signed off. The top's
+own layout is the signed-off one: ``make late-change`` reads the signed-off
+top database with the changed slice's abstract and views
+(``flow/late_change/top.tcl``), writes its DEF, netlist, SPEF, abstract and
+timing views again, and stops if the DEF or the netlist differs from the
+signed-off top's. Its GDS merges the changed slice's layout. The sign-off
+reports are those of the late change's own configurations
+(``build/signoff/impairment_slice_eco/`` and
 ``build/signoff/impairment_engine_eco/``), and each of them is required.
 
 The ``signoff`` set is the signed-off base design. The ``eco`` set is the
