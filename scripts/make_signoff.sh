@@ -4,11 +4,11 @@
 #
 # make signoff builds every level to GDS first, then runs this script. The
 # sign-off runs go one at a time, at SIGNOFF_THREADS cores. The checks that
-# read layouts alone run beside them in a second lane at LANE_THREADS: the late
-# change's build and proofs, flat timing before and after it, scan shift, the
-# reset check, the SLVT share and the floorplan check, each with its bad case.
-# That lane must end before the late change's runs start, since they read what
-# it builds. The IR checks read the runs' reports, so they follow the runs.
+# read layouts alone run beside them in a second lane at LANE_THREADS: the
+# patched sources, the late change's build and proofs, flat timing before and
+# after it, scan shift, the reset check, the SLVT share and the floorplan
+# check, each with its bad case. That lane must end before the late change's
+# runs start, since they read the patched sources and the layouts it builds. The IR checks read the runs' reports, so they follow the runs.
 # Every step runs whatever failed before it, so one pass lists every miss; the
 # exit status is 1 when any step failed.
 #
@@ -22,7 +22,7 @@ threads=${THREADS:-4}
 lane_threads=${LANE_THREADS:-2}
 partitions_and_top="impairment_slice release_scheduler impairment_engine"
 late_change_runs="impairment_slice_eco impairment_engine_eco"
-lane_checks="late-change late-change-checks flat-timing flat-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad
+lane_checks="eco-sources late-change late-change-checks flat-timing flat-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad
              vt-share check-floorplan-final flat-timing-eco"
 report_checks="ir-sum ir-sum-bad ir-spread ir-spread-bad"
 final_checks="ir-spread-eco views views-eco"
