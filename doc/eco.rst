@@ -227,6 +227,12 @@ and testbench.
 The slice's configuration has one goal of its own: cells moved plus cells
 resized is at most 5% of the slice's placed standard cells in the frozen run.
 
+The top's layout stays as signed off, so its final DEF equals its start. The
+sign-off command's ``frozen`` check stops on such a start instead of comparing
+it, and the item is listed in ``signoff/pending``. The top stage of ``make
+late-change`` stands in: it fails if the top's DEF or netlist, written again
+on the changed slice's views, differs from the signed-off one.
+
 .. list-table::
    :header-rows: 1
 
