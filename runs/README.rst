@@ -67,3 +67,5 @@ The records below explain each run that decided something.
      - ``m1-benches.rst``: the scheduler's own bench, the slice's seed-write phase, and the models' counterexamples
    * - L1, L2
      - ``l1-late-change.rst``: the late change on the slice's signed-off database, and its sign-off
+   * - L3
+     - ``l3-top-late-change.rst``: the top on the changed slice, its whole run, flat timing, spread IR and hand-off set

@@ -189,10 +189,8 @@ L1 and the patched copy, at 6 threads beside the last steps of run E4, took
 Not run
 -------
 
-The whole run of ``signoff/impairment_engine_eco.toml``, which checks the
-top on the changed slice's views and GDS, the spread IR analysis with the
-changed slice's power, and the hand-off set after the change (``make
-views-eco``, which also needs the top's netlist, parasitics and views on the
-changed slice, and has no make target for them yet). ``make signoff`` runs
-both configurations after the base levels, and no such run from a clean
-checkout has been made.
+At the time of this record: the whole run of
+``signoff/impairment_engine_eco.toml``, the spread IR analysis with the
+changed slice's power, and the hand-off set after the change. Run L3 made
+them (``l3-top-late-change.rst``). No ``make signoff`` with the late change
+from a clean checkout has been made.

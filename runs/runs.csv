@@ -44,3 +44,7 @@ C4,2026-12-21,d376931,all levels,own checks in E4,,,,,,,,,,flat timing spread IR
 M1,2026-12-21,97f94fd,impairment_slice and impairment_engine,mutant draws with the seed-write phase,,,,,,,,,,slice 27 of 30 and 18 of 20; top 27 of 30 and 20 of 20
 L1,2026-12-21,f2fe489,impairment_slice,late change on the signed-off database (flow extraction),30.2,0,10.1,none,0,36144,55,32326,20.3,181 cells added; 2 resized; 0 moved; equivalence scan shift floorplan and reset checks pass; flat timing +21.1 ps and +10.1 ps
 L2,2026-12-21,f2fe489,impairment_slice,whole sign-off run of the changed slice,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS on its own configuration; frozen and goal pass; mutants 27 of 30 and 18 of 20
+L3,2026-12-21,0699506,release_scheduler,whole sign-off run (input to the top's levels check),56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS in 10 min 51 s; figures equal to E4
+L3,2026-12-21,0699506,impairment_slice,whole sign-off run of the changed slice (rebuilt),23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS in 20 min 49 s; figures equal to L2
+L3,2026-12-21,0699506,impairment_engine,whole sign-off run of the top on the changed slice,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF FAIL: frozen stops on a start equal to the final layout (tool); ir open (tool: 8.10% and 7.28% as in E4); 28 checks pass; 320.2 mW; mutants 27 of 30 and 20 of 20 on the patched copy
+L3,2026-12-21,0699506,impairment_engine,flat timing and spread IR with the changed slice,21.1,0,10.1,,,,,,,every mode and corner passes; +38.0 ps and +29.8 ps across partition edges; spread IR top 1.79% and 1.77%; whole engine 2.14%

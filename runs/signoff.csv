@@ -16,6 +16,23 @@ impairment_engine,setup_slack_ns,0.02768
 impairment_engine,synth_cells,14763
 impairment_engine,timed_endpoints,32944
 impairment_engine,wire_length_um,445303
+impairment_engine_eco,bench_cycles,6677
+impairment_engine_eco,bench_port_gbps,140.8
+impairment_engine_eco,bench_release_latency_cycles,13
+impairment_engine_eco,cell_area_um2,3978.84
+impairment_engine_eco,core_area_um2,293999
+impairment_engine_eco,die_area_um2,298374
+impairment_engine_eco,die_aspect,1.5
+impairment_engine_eco,excepted_endpoints,28
+impairment_engine_eco,exceptions,8
+impairment_engine_eco,hold_slack_ns,0.009423
+impairment_engine_eco,max_delays_ns,10.909
+impairment_engine_eco,period_ns,0.909
+impairment_engine_eco,power_mw,320.222
+impairment_engine_eco,setup_slack_ns,0.02768
+impairment_engine_eco,synth_cells,14763
+impairment_engine_eco,timed_endpoints,32944
+impairment_engine_eco,wire_length_um,445303
 impairment_slice,bench_cycles,6677
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
