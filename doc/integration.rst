@@ -91,6 +91,9 @@ root, which is copied from as it stands.
 The parasitics are the sign-off command's own extraction, taken from the
 run's ``parasitics/`` folder. Where a run kept none, the flow's
 ``final.spef`` stands in, and the manifest says so on that file's line. The
+extraction uses the platform's one set of RC rules at every corner, so a
+level's three SPEF files are equal (the manifest's SHA-256 shows it), and the
+corners differ in their cell libraries alone. The
 port budgets count from the mean arrival of the clock at the partition's port
 registers, as the constraints do. The constraints read that arrival with a
 procedure of the sign-off command's ``/opt/signoff/sdc.tcl``, so you need that
