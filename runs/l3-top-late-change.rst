@@ -198,10 +198,13 @@ checks were not run again in this run.
 
 The sign-off command's deck runs on a sample of windows. A second sample of
 74 of the changed slice's 370 windows (``--only drc --seed 2``, in its own
-output folder, 12 min 21 s) passes too::
+output folder, 12 min 21 s) passes too, and so does a second sample of 603
+of the top's 3,015 windows on the changed slice (1 h 15 min 46 s)::
 
     PASS  drc          3 of 3 items passed, 738 s
             note: the deck ran on 74 of the die's 370 windows; --seed draws others
+    PASS  drc          3 of 3 items passed, 4535 s
+            note: the deck ran on 603 of the die's 3015 windows; --seed draws others
 
 ``make views-eco`` wrote 40 files (1.5 GB) to ``build/handoff/eco/``. Its
 manifest gives the slice and the scheduler PASS and the top FAIL, with
