@@ -267,14 +267,20 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 # Every level rebuilt to GDS, then scripts/make_signoff.sh: each level's whole
 # sign-off, the project's own checks, the late change with its own sign-off
 # configurations and checks, and the hand-off sets
-# The sign-off runs go one at a time at SIGNOFF_THREADS, with the checks that
-# read layouts alone beside them at LANE_THREADS. Each run records its figures
-# in runs/signoff.csv, which is committed after a run from a clean checkout.
-SIGNOFF_THREADS ?= 10
+# The partitions' runs and the late change go side by side at SLICE_THREADS,
+# SCHEDULER_THREADS and LATE_THREADS; the two top-level runs go one at a time
+# at SIGNOFF_THREADS, the first with the checks that read layouts alone beside
+# it at LANE_THREADS (15 cores in all). Each run records its figures in
+# runs/signoff.csv, which is committed after a run from a clean checkout.
+SIGNOFF_THREADS ?= 13
+SLICE_THREADS ?= 6
+SCHEDULER_THREADS ?= 3
+LATE_THREADS ?= 6
 LANE_THREADS ?= 2
 SIGNOFF_ARGS ?= --record
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)
-	SIGNOFF_THREADS=$(SIGNOFF_THREADS) LANE_THREADS=$(LANE_THREADS) THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/make_signoff.sh
+	SIGNOFF_THREADS=$(SIGNOFF_THREADS) SLICE_THREADS=$(SLICE_THREADS) SCHEDULER_THREADS=$(SCHEDULER_THREADS) \
+	    LATE_THREADS=$(LATE_THREADS) LANE_THREADS=$(LANE_THREADS) THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/make_signoff.sh
 
 .PHONY: vt-share check-floorplan-final signoff
 
