@@ -274,8 +274,8 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 # runs/signoff.csv, which is committed after a run from a clean checkout.
 SIGNOFF_THREADS ?= 13
 SLICE_THREADS ?= 6
-SCHEDULER_THREADS ?= 3
-LATE_THREADS ?= 6
+SCHEDULER_THREADS ?= 4
+LATE_THREADS ?= 5
 LANE_THREADS ?= 2
 SIGNOFF_ARGS ?= --record
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)

@@ -8,11 +8,13 @@
 #
 # 1. The slice's and the scheduler's whole runs, side by side with the late
 #    change: its patched sources, its build (make late-change, at the flow's
-#    pinned THREADS), then the changed slice's whole run. Cores for the runs:
-#    SLICE_THREADS, SCHEDULER_THREADS and LATE_THREADS.
+#    pinned THREADS), its proofs (make late-change-checks, whose synthesis of
+#    the patched RTL is the changed slice's files.synth), then the changed
+#    slice's whole run. Cores: SLICE_THREADS, SCHEDULER_THREADS and
+#    LATE_THREADS.
 # 2. Once both partitions' runs have ended, the top's whole run at
 #    SIGNOFF_THREADS, and beside it, at LANE_THREADS, the checks that read
-#    layouts alone: the late change's proofs, flat timing before and after it,
+#    layouts alone: flat timing before and after the late change,
 #    scan shift, the reset check, the SLVT share and the floorplan check, each
 #    with its bad case. Then the IR checks, which read the runs' reports.
 # 3. Once the changed slice's run and the lane have ended, the top's run on
@@ -29,12 +31,12 @@
 set -u
 signoff_threads=${SIGNOFF_THREADS:-13}
 slice_threads=${SLICE_THREADS:-6}
-scheduler_threads=${SCHEDULER_THREADS:-3}
-late_threads=${LATE_THREADS:-6}
+scheduler_threads=${SCHEDULER_THREADS:-4}
+late_threads=${LATE_THREADS:-5}
 lane_threads=${LANE_THREADS:-2}
 signoff_args=${SIGNOFF_ARGS:---record}
 threads=${THREADS:-4}
-lane_checks="late-change-checks flat-timing flat-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad
+lane_checks="flat-timing flat-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad
              vt-share check-floorplan-final flat-timing-eco"
 report_checks="ir-sum ir-sum-bad ir-spread ir-spread-bad"
 final_checks="ir-spread-eco views views-eco"
@@ -74,6 +76,7 @@ scheduler_pid=$!
 (
     late=0
     check eco-sources && check late-change || late=1
+    check late-change-checks "$late_threads" || late=1
     touch build/signoff-late-change.built
     whole_run impairment_slice_eco "$late_threads" || late=1
     exit $late
@@ -83,8 +86,8 @@ wait "$slice_pid" || status=1
 wait "$scheduler_pid" || status=1
 
 # Phase 2: the top's run, beside the checks that read layouts alone. The lane
-# waits for the late change's build, which phase 1 started, so that two makes
-# never build the same files.
+# waits for the late change's build and proofs, which phase 1 started, so that
+# two makes never build the same files.
 (
     lane=0
     while [ ! -e build/signoff-late-change.built ] && kill -0 "$late_pid" 2>/dev/null; do
