@@ -69,3 +69,5 @@ The records below explain each run that decided something.
      - ``l1-late-change.rst``: the late change on the slice's signed-off database, and its sign-off
    * - L3
      - ``l3-top-late-change.rst``: the top on the changed slice, its whole run, flat timing, spread IR and hand-off set
+   * - E5
+     - ``e5-make-signoff-late-change.rst``: ``make signoff`` with the late change from a clean checkout, stopped before its last run

@@ -48,3 +48,8 @@ L3,2026-12-21,0699506,release_scheduler,whole sign-off run (input to the top's l
 L3,2026-12-21,0699506,impairment_slice,whole sign-off run of the changed slice (rebuilt),23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS in 20 min 49 s; figures equal to L2
 L3,2026-12-21,0699506,impairment_engine,whole sign-off run of the top on the changed slice,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF FAIL: frozen stops on a start equal to the final layout (tool); ir open (tool: 8.10% and 7.28% as in E4); 28 checks pass; 320.2 mW; mutants 27 of 30 and 20 of 20 on the patched copy
 L3,2026-12-21,0699506,impairment_engine,flat timing and spread IR with the changed slice,21.1,0,10.1,,,,,,,every mode and corner passes; +38.0 ps and +29.8 ps across partition edges; spread IR top 1.79% and 1.77%; whole engine 2.14%
+E5,2026-12-21,623df24,impairment_slice,whole sign-off run in make signoff,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS in 37 min 31 s at 6 cores; figures equal to E4; mutants 27 of 30 and 18 of 20
+E5,2026-12-21,623df24,release_scheduler,whole sign-off run in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS in 36 min 8 s at 4 cores; figures equal to E4
+E5,2026-12-21,623df24,impairment_slice,whole sign-off run of the changed slice in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS in 43 min 48 s at 5 cores; figures equal to L2 and L3
+E5,2026-12-21,623df24,impairment_engine,whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.10% and 7.28%) in 2 h 39 min 29 s at 13 cores; figures equal to E4; the run on the changed slice that follows was stopped
+C5,2026-12-21,623df24,all levels,own checks in E5,21.1,0,10.1,,,,,,,flat timing before and after the late change spread IR scan shift reset SLVT and floorplan checks pass; the IR sum fails with the command's top figure; every bad case fails
