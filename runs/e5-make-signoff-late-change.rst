@@ -44,7 +44,8 @@ Steps
    * - Every level to GDS and views
      - 2 x 4
      - 20:23:15, 9 min 50 s
-     - the layouts of E4 and L3
+     - every level's DEF and netlist, and the changed slice's, equal byte
+       for byte to those of L3's build
    * - Whole run, ``impairment_slice``
      - 6
      - 20:33:08, 37 min 31 s
