@@ -114,7 +114,8 @@ reports are those of the late change's own configurations
 
 The ``signoff`` set is the signed-off base design. The ``eco`` set is the
 design after the late change, and it is signed off only when its own sign-off
-configurations pass. In either set, a level counts as signed off only where
+configurations pass. Run E5 (commit 623df24) last built the ``signoff`` set,
+and run L3 (commit 16ca594) the ``eco`` set; 40 files each. In either set, a level counts as signed off only where
 the manifest gives it a PASS verdict. The targets warn, and the manifest
 notes, when a layout is newer than the report of its run or a partition's
 layout is newer than the engine's, because that run may not cover the views
