@@ -1,5 +1,5 @@
 E5: make signoff with the late change, from a clean checkout (stopped)
-=====================================================================
+======================================================================
 
 This run is the first ``make signoff`` with the late change in it. It
 started from a fresh clone of commit 623df24 with an empty ``build/`` under

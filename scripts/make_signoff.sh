@@ -4,7 +4,7 @@
 #
 # make signoff builds every level to GDS first, then runs this script in three
 # phases, so that the cores stay busy without two top-level runs at once (one
-# takes up to 25 GB):
+# peaks at 27 GB alone, 41 GB with the lane of checks beside it):
 #
 # 1. The slice's and the scheduler's whole runs, side by side with the late
 #    change: its patched sources, its build (make late-change, at the flow's
