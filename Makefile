@@ -392,12 +392,25 @@ build/eco/impairment_engine/final.gds: build/impairment_engine/final.odb build/e
 	    --allow-empty 'fakeram.*' --out $@ > build/eco/impairment_engine/gds.log 2>&1 || { tail -20 build/eco/impairment_engine/gds.log; exit 1; }
 	@grep -E '^gds: [0-9]|ERROR|wrote' build/eco/impairment_engine/gds.log
 
+# A top DEF with one cell moved must fail the comparison with the signed-off top
+late-change-top-bad: build/eco/impairment_engine/final_views.log tests/cases/def_cell_moved.awk
+	@mkdir -p build/eco/top_bad
+	awk -f tests/cases/def_cell_moved.awk build/eco/impairment_engine/final.def > build/eco/top_bad/final.def
+	cp build/eco/impairment_engine/final.v build/eco/top_bad/final.v
+	@if scripts/same_layout.sh build/impairment_engine build/eco/top_bad > build/eco/top_bad/same_layout.log 2>&1; then \
+	    cat build/eco/top_bad/same_layout.log; echo "late-change-top-bad: the moved cell passed"; exit 1; fi
+	@grep -q "^top: FAIL: final.def differs" build/eco/top_bad/same_layout.log && \
+	    grep -q "^top: final.v equal" build/eco/top_bad/same_layout.log || \
+	    { cat build/eco/top_bad/same_layout.log; echo "late-change-top-bad: failed for another reason"; exit 1; }
+	@grep -E "^[<>]|^top: FAIL" build/eco/top_bad/same_layout.log
+	@echo "late-change-top-bad: the bad case fails as it should"
+
 # Flat timing of the top with the changed slice, in every mode and corner
 flat-timing-eco: build/eco/impairment_slice/final.odb build/impairment_engine/final.odb build/release_scheduler/final.odb
 	LEVEL_DIRS=impairment_slice=build/eco/impairment_slice TOP=impairment_engine OUT=build/eco/flat_timing \
 	    JOBS=$(FLAT_TIMING_JOBS) THREADS=$(THREADS) scripts/flat_timing.sh
 
-.PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan late-change-reset-x flat-timing-eco
+.PHONY: late-change late-change-checks late-change-scan-shift late-change-floorplan late-change-reset-x flat-timing-eco late-change-top-bad
 
 # Hand-off view set of the signed-off design and of the late change
 # The timing views are brought up to date with their databases first, a

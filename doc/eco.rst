@@ -217,9 +217,9 @@ Sign-off
 --------
 
 The ECO has its own sign-off configurations, one for the slice and one for
-the top, with the same locked limits as the frozen design. Each adds a
-``[frozen]`` table whose start is that level's frozen database, and which
-keeps the ports, pins, pin order and outline. Equivalence compares the ECO
+the top, with the same locked limits as the frozen design. The slice's adds a
+``[frozen]`` table whose start is its frozen database, and which keeps the
+ports, pins, pin order and outline. Equivalence compares the ECO
 netlist with the patched RTL as synthesized, and the RTL check with the
 patched RTL. The bench, coverage and mutants run on the patched RTL, model
 and testbench.
@@ -227,11 +227,15 @@ and testbench.
 The slice's configuration has one goal of its own: cells moved plus cells
 resized is at most 5% of the slice's placed standard cells in the frozen run.
 
-The top's layout stays as signed off, so its final DEF equals its start. The
-sign-off command's ``frozen`` check stops on such a start instead of comparing
-it, and the item is listed in ``signoff/pending``. The top stage of ``make
-late-change`` stands in: it fails if the top's DEF or netlist, written again
-on the changed slice's views, differs from the signed-off one.
+The top's own layout is unchanged by the late change. Its configuration
+names the signed-off top's DEF and netlist, and has no ``[frozen]`` table,
+because a start equal to the final layout leaves the sign-off command nothing
+to compare, and its ``frozen`` check reads not applicable. The top stage of
+``make late-change`` shows the layout unchanged instead: it writes the top's
+DEF and netlist again from the signed-off database on the changed slice's
+views, and fails unless both equal the signed-off top's byte for byte
+(``scripts/same_layout.sh``). ``make late-change-top-bad`` moves one cell of
+that DEF by four sites and must see the comparison fail.
 
 .. list-table::
    :header-rows: 1

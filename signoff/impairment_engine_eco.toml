@@ -4,7 +4,9 @@ patience = 4
 
 # The top on the changed slice
 # The top's own netlist and layout are the signed-off ones; its GDS takes the
-# changed slice's layout in.
+# changed slice's layout in. There is no [frozen] table: its start would be
+# the final layout itself. make late-change compares the top's DEF and netlist,
+# written again on the changed slice, with the signed-off ones instead.
 [files]
 synth = "build/impairment_engine/synth.v"
 def = "build/impairment_engine/final.def"
@@ -125,8 +127,3 @@ what = "unread_input"
 names = ["s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
 reason = "the engine has no secure or privileged registers, so the protection type of an access changes nothing"
 
-# Kept from the signed-off top
-[frozen]
-start = "build/impairment_engine/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the late change lies inside the slice, whose abstract and pins are unchanged, so the top's own cells, wires and clock tree stay as signed off"
