@@ -90,19 +90,12 @@ LATE_CHANGE_LEVEL_DIRS = impairment_slice=build/eco/impairment_slice
 late_change_top = impairment_engine
 
 build/eco/$(late_change_top)/final_views.log: build/$(late_change_top)/final.odb build/eco/impairment_slice/final_views.log \
-    $(foreach block,$($(late_change_top)_BLOCKS),build/$(block)/final_views.log) flow/load.tcl flow/late_change/top.tcl
+    $(foreach block,$($(late_change_top)_BLOCKS),build/$(block)/final_views.log) flow/load.tcl flow/late_change/top.tcl scripts/same_layout.sh
 	@mkdir -p build/eco/$(late_change_top)
 	for corner in SS TT FF; do \
 	    MODULE=$(late_change_top) MACROS='$($(late_change_top)_MACROS)' BLOCKS='$($(late_change_top)_BLOCKS)' SDC=$(call sdc_of,$(late_change_top)) \
 	    LEVEL_DIRS='$(LATE_CHANGE_LEVEL_DIRS)' CORNER=$$corner $(LAYOUT) flow/late_change/top.tcl > $@.$$corner 2>&1 || { tail -20 $@.$$corner; exit 1; }; \
 	done
 	cat $@.SS $@.TT $@.FF > $@.new
-	@for file in final.def final.v; do \
-	    if cmp -s build/$(late_change_top)/$$file build/eco/$(late_change_top)/$$file; then \
-	        echo "top: $$file equal to the signed-off top's" >> $@.new; \
-	    else \
-	        diff build/$(late_change_top)/$$file build/eco/$(late_change_top)/$$file | head -20; \
-	        echo "top: FAIL: $$file differs from the signed-off top's"; exit 1; \
-	    fi; \
-	done
+	scripts/same_layout.sh build/$(late_change_top) build/eco/$(late_change_top) >> $@.new || { tail -25 $@.new; exit 1; }
 	@mv $@.new $@; grep -E '^top:|^views:' $@
