@@ -268,19 +268,23 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 # sign-off, the project's own checks, the late change with its own sign-off
 # configurations and checks, and the hand-off sets
 # The partitions' runs and the late change go side by side at SLICE_THREADS,
-# SCHEDULER_THREADS and LATE_THREADS; the two top-level runs go one at a time
-# at SIGNOFF_THREADS, the first with the checks that read layouts alone beside
-# it at LANE_THREADS (15 cores in all). Each run records its figures in
-# runs/signoff.csv, which is committed after a run from a clean checkout.
+# SCHEDULER_THREADS and LATE_THREADS, the top-level runs at SIGNOFF_THREADS,
+# and the checks that read layouts alone at LANE_THREADS. Each step starts
+# when its measured memory fits (record E6), so on 47 GB the two top-level
+# runs go one after the other. The slice and the changed slice are judged at
+# the release bars. Each run records its figures in runs/signoff.csv, which
+# is committed after a run from a clean checkout. The memory of every process
+# under the script is sampled into build/signoff-memory.csv.
 SIGNOFF_THREADS ?= 13
 SLICE_THREADS ?= 6
 SCHEDULER_THREADS ?= 4
 LATE_THREADS ?= 5
-LANE_THREADS ?= 2
+LANE_THREADS ?= 4
 SIGNOFF_ARGS ?= --record
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)
 	SIGNOFF_THREADS=$(SIGNOFF_THREADS) SLICE_THREADS=$(SLICE_THREADS) SCHEDULER_THREADS=$(SCHEDULER_THREADS) \
-	    LATE_THREADS=$(LATE_THREADS) LANE_THREADS=$(LANE_THREADS) THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/make_signoff.sh
+	    LATE_THREADS=$(LATE_THREADS) LANE_THREADS=$(LANE_THREADS) THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
+	    $(PYTHON) scripts/sample_memory.py --interval 30 build/signoff-memory.csv -- scripts/make_signoff.sh
 
 .PHONY: vt-share check-floorplan-final signoff
 
