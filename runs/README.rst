@@ -71,3 +71,5 @@ The records below explain each run that decided something.
      - ``l3-top-late-change.rst``: the top on the changed slice, its whole run, flat timing, spread IR and hand-off set
    * - E5
      - ``e5-make-signoff-late-change.rst``: ``make signoff`` with the late change from a clean checkout, stopped before its last run
+   * - E6
+     - ``e6-signoff-memory-profile.rst``: time and memory of a top-level run and of each step, the runs at the release bars, and the schedule of ``make signoff``

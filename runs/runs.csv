@@ -53,3 +53,6 @@ E5,2026-12-21,623df24,release_scheduler,whole sign-off run in make signoff,56.5,
 E5,2026-12-21,623df24,impairment_slice,whole sign-off run of the changed slice in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS in 43 min 48 s at 5 cores; figures equal to L2 and L3
 E5,2026-12-21,623df24,impairment_engine,whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.10% and 7.28%) in 2 h 39 min 29 s at 13 cores; figures equal to E4; the run on the changed slice that follows was stopped
 C5,2026-12-21,623df24,all levels,own checks in E5,21.1,0,10.1,,,,,,,flat timing before and after the late change spread IR scan shift reset SLVT and floorplan checks pass; the IR sum fails with the command's top figure; every bad case fails
+E6,2026-12-22,68051e9,impairment_engine,whole sign-off run with its memory sampled,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone in 160.8 min at 13 cores; peak 29.5 GB; figures equal to E5
+E6,2026-12-22,68051e9,impairment_slice,whole sign-off run at the release bars,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS with --release in 34.4 min at 6 cores; peak 14.5 GB
+E6,2026-12-22,68051e9,release_scheduler,whole sign-off run at the release bars,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF FAIL with --release on mutants alone (25 of 30 without its own port bench; 26 needed) in 34.1 min at 4 cores; peak 10.8 GB
