@@ -55,6 +55,13 @@ The timebase counts ``clk`` cycles. Call edge 0 the first rising edge of
 A slot is four cycles, and slot ``n`` starts in the cycle in which the timebase
 equals ``4n``.
 
+The configuration reset is released the same way in ``cfg_clk`` edges. Call
+c0 the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high. The
+AXI4-Lite slave leaves reset at c4 and acts from c5, ten ``clk`` edges after
+c0. The slave sees the core domain's reset on ``cfg_clk`` too, so after a core
+reset it acts from the first ``cfg_clk`` edge after edge 4, which is edge 5 or
+edge 6.
+
 Stream ports
 ------------
 
@@ -516,6 +523,24 @@ Resets alone
        is discarded, and the slave takes no access until it has arrived. An
        access that had reached a slice may still take effect there.
    * - Access in the first cycle after a reset ends
-     - The slave may hold ``AWREADY`` and ``ARREADY`` low for some cycles, and
-       a slice delays its response until its SRAMs are cleared. The access
-       then completes normally.
+     - The slave raises ``AWREADY`` and ``WREADY`` (or ``ARREADY``) at the
+       edge that the table below gives, whether the access is issued in the
+       first cycle after the reset ends or was already waiting. The handshake
+       follows at the next ``cfg_clk`` edge, and the access completes
+       normally. After a core reset a slice holds its response until its
+       SRAMs are cleared, so the response comes no earlier than the cycle in
+       which the timebase equals 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``AWREADY`` and ``WREADY``, or ``ARREADY``, rise at
+     - Handshake at
+   * - ``rst_n`` alone
+     - The first ``cfg_clk`` edge after edge 4 (edge 5 or edge 6)
+     - Edge 7 or edge 8
+   * - ``cfg_rst_n`` alone, once the answers to accesses that it cut off have
+       arrived
+     - c5
+     - c6

@@ -213,6 +213,33 @@ module impairment_engine_tb;
   int           edge_checked[4] = '{default: 0};
   int           core_reset_edges = 0;
 
+  // Slave outputs as the last cfg_clk edge sampled them
+  logic         edge_awready = 0;
+  logic         edge_wready = 0;
+  logic         edge_bvalid = 0;
+  logic         edge_bready = 0;
+  logic [1:0]   edge_bresp = 0;
+  logic         edge_arready = 0;
+  logic         edge_rvalid = 0;
+  logic         edge_rready = 0;
+  logic [1:0]   edge_rresp = 0;
+  logic [31:0]  edge_rdata = 0;
+
+  // Clock edges at which the slave last raised each handshake output
+  longint       awready_rise = -1;
+  longint       arready_rise = -1;
+  longint       bvalid_rise = -1;
+  longint       rvalid_rise = -1;
+  logic         awready_before = 0;
+  logic         arready_before = 0;
+  logic         bvalid_before = 0;
+  logic         rvalid_before = 0;
+  int           cfg_edge_parity = -1;
+
+  // Access that goes out in the first cycle after the pending reset ends
+  nie_axi_request first_access;
+  longint       reset_release_cycle = -1;
+
   // Report a mismatch
   function automatic void fail(string message);
     nie_report::error(edge_index - 4, message);
@@ -284,6 +311,23 @@ module impairment_engine_tb;
                        s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready));
     end
   end
+
+  // Note each rise of the slave's handshake outputs by the clock edge that made it, half a cycle later
+  always @(negedge clk) begin
+    if (cfg_phase) cfg_edge_parity = int'((cycle_count + 1) % 2);
+    if (s_axil_awready === 1'b1 && !awready_before) awready_rise = cycle_count;
+    if (s_axil_arready === 1'b1 && !arready_before) arready_rise = cycle_count;
+    if (s_axil_bvalid === 1'b1 && !bvalid_before) bvalid_rise = cycle_count;
+    if (s_axil_rvalid === 1'b1 && !rvalid_before) rvalid_rise = cycle_count;
+    awready_before = (s_axil_awready === 1'b1);
+    arready_before = (s_axil_arready === 1'b1);
+    bvalid_before = (s_axil_bvalid === 1'b1);
+    rvalid_before = (s_axil_rvalid === 1'b1);
+  end
+
+  function automatic bit is_cfg_edge(longint cycle);
+    return cfg_edge_parity >= 0 && int'(cycle % 2) == cfg_edge_parity;
+  endfunction
 
   // Flush the scoreboard and the model on a core reset
   function automatic void flush_all();
@@ -738,23 +782,50 @@ module impairment_engine_tb;
 
   end
 
-  // Wait for a configuration clock edge
-  task automatic cfg_edge();
-    do @(posedge clk); while (!cfg_phase);
+  // Wait for a configuration clock edge and return at the falling edge after it. The slave's outputs are
+  // sampled at the falling edge before it, where they hold what the edge takes. Inputs change only at
+  // falling edges, so the RTL and the netlists see them at the same edge. With from_here, a caller already
+  // at a falling edge before a cfg_clk edge takes that edge.
+  task automatic cfg_edge(bit from_here = 0);
+    if (!from_here || !cfg_phase)
+      do @(negedge clk); while (!cfg_phase);
+    edge_awready = s_axil_awready;
+    edge_wready = s_axil_wready;
+    edge_bvalid = s_axil_bvalid;
+    edge_bready = s_axil_bready;
+    edge_bresp = s_axil_bresp;
+    edge_arready = s_axil_arready;
+    edge_rvalid = s_axil_rvalid;
+    edge_rready = s_axil_rready;
+    edge_rresp = s_axil_rresp;
+    edge_rdata = s_axil_rdata;
+    @(negedge clk);
   endtask
 
   task automatic clocks(int count);
     repeat (count) @(posedge clk);
   endtask
 
-  // Start a reset chosen by the test in the cycle an address is taken
+  // Note a reset's release and queue the access planned for the first cycle after it
+  function automatic void reset_released();
+    reset_release_cycle = cycle_count;
+    if (first_access == null) return;
+    first_access.immediate = 1;
+    if (first_access.write) write_requests.push_back(first_access);
+    else read_requests.push_back(first_access);
+  endfunction
+
+  // Start a reset chosen by the test in the cycle an address is taken. The engines call this at the falling
+  // edge after the handshake, and the release falls on a falling edge too.
   task automatic reset_now();
     if (reset_on_handshake == 1) begin
-      rst_n <= 0;
+      rst_n = 0;
       fork
         begin
           clocks(reset_hold_cycles);
-          rst_n <= 1;
+          @(negedge clk);
+          rst_n = 1;
+          reset_released();
         end
       join_none
     end else if (reset_on_handshake == 3) begin
@@ -764,18 +835,19 @@ module impairment_engine_tb;
           clocks(reset_delay_cycles);
           @(negedge clk);
           rst_n = 0;
-          @(posedge clk);
-          reset_sample_cycle = cycle_count;
           @(negedge clk);
+          reset_sample_cycle = cycle_count;
           rst_n = 1;
         end
       join_none
     end else if (reset_on_handshake == 2) begin
-      cfg_rst_n <= 0;
+      cfg_rst_n = 0;
       fork
         begin
           clocks(reset_hold_cycles);
-          cfg_rst_n <= 1;
+          @(negedge clk);
+          cfg_rst_n = 1;
+          reset_released();
         end
       join_none
     end
@@ -840,27 +912,31 @@ module impairment_engine_tb;
 
       // A master in configuration reset drives nothing
       while (!cfg_rst_n) @(posedge clk);
-      cfg_edge();
-      s_axil_awaddr <= req.address;
-      s_axil_awvalid <= 1;
-      s_axil_wdata <= req.data;
-      s_axil_wstrb <= 4'hF;
-      s_axil_wvalid <= 1;
+      if (req.immediate) @(negedge clk);
+      else cfg_edge();
+      req.issued_cycle = cycle_count;
+      s_axil_awaddr = req.address;
+      s_axil_awvalid = 1;
+      s_axil_wdata = req.data;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1;
       write_started(req.address, req.data);
       address_done = 0;
       data_done = 0;
       waits = 0;
       req.response = ABORTED;
       while (!(address_done && data_done)) begin
-        cfg_edge();
+        cfg_edge(req.immediate && waits == 0);
         if (!cfg_rst_n) break;
-        if (!address_done && s_axil_awready) begin
+        if (!address_done && edge_awready) begin
           address_done = 1;
-          s_axil_awvalid <= 0;
+          s_axil_awvalid = 0;
+          req.ready_cycle = awready_rise;
+          req.taken_cycle = cycle_count;
         end
-        if (!data_done && s_axil_wready) begin
+        if (!data_done && edge_wready) begin
           data_done = 1;
-          s_axil_wvalid <= 0;
+          s_axil_wvalid = 0;
         end
         if (address_done && data_done) reset_now();
         if (++waits > AXI_TIMEOUT) begin
@@ -877,11 +953,14 @@ module impairment_engine_tb;
             fail($sformatf("write %h: no response", req.address));
             break;
           end
-        end while (!(s_axil_bvalid && s_axil_bready));
-        if (cfg_rst_n && s_axil_bvalid && s_axil_bready) req.response = s_axil_bresp;
+        end while (!(edge_bvalid && edge_bready));
+        if (cfg_rst_n && edge_bvalid && edge_bready) begin
+          req.response = edge_bresp;
+          req.response_cycle = bvalid_rise;
+        end
       end else begin
-        s_axil_awvalid <= 0;
-        s_axil_wvalid <= 0;
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
       end
       if (req.response == OKAY) write_done(req.address, req.data);
       req.done = 1;
@@ -897,24 +976,27 @@ module impairment_engine_tb;
       while (read_requests.size() == 0) @(posedge clk);
       req = read_requests.pop_front();
       while (!cfg_rst_n) @(posedge clk);
-      cfg_edge();
-      s_axil_araddr <= req.address;
-      s_axil_arvalid <= 1;
+      if (req.immediate) @(negedge clk);
+      else cfg_edge();
+      req.issued_cycle = cycle_count;
+      s_axil_araddr = req.address;
+      s_axil_arvalid = 1;
       waits = 0;
       taken = 0;
       req.response = ABORTED;
       req.data = 'x;
       do begin
-        cfg_edge();
+        cfg_edge(req.immediate && waits == 0);
         if (!cfg_rst_n) break;
         if (++waits > AXI_TIMEOUT) begin
           fail($sformatf("read %h: address not taken", req.address));
           break;
         end
-        taken = s_axil_arready;
+        taken = edge_arready;
       end while (!taken);
+      req.ready_cycle = arready_rise;
       req.taken_cycle = cycle_count;
-      s_axil_arvalid <= 0;
+      s_axil_arvalid = 0;
       if (taken) begin
         reset_now();
         waits = 0;
@@ -925,10 +1007,11 @@ module impairment_engine_tb;
             fail($sformatf("read %h: no response", req.address));
             break;
           end
-        end while (!(s_axil_rvalid && s_axil_rready));
-        if (cfg_rst_n && s_axil_rvalid && s_axil_rready) begin
-          req.data = s_axil_rdata;
-          req.response = s_axil_rresp;
+        end while (!(edge_rvalid && edge_rready));
+        if (cfg_rst_n && edge_rvalid && edge_rready) begin
+          req.data = edge_rdata;
+          req.response = edge_rresp;
+          req.response_cycle = rvalid_rise;
         end
       end
       req.done = 1;
@@ -950,6 +1033,12 @@ module impairment_engine_tb;
     while (!req.done) @(posedge clk);
     data = req.data;
     resp = req.response;
+  endtask
+
+  task automatic axi_request_plain(nie_axi_request req);
+    if (req.write) write_requests.push_back(req);
+    else read_requests.push_back(req);
+    while (!req.done) @(posedge clk);
   endtask
 
   task automatic write_ok(logic [15:0] addr, logic [31:0] data);
@@ -1008,11 +1097,12 @@ module impairment_engine_tb;
 
   // Bring the engine out of reset and enable every port
   task automatic bring_up();
-    rst_n <= 0;
-    cfg_rst_n <= 0;
+    rst_n = 0;
+    cfg_rst_n = 0;
     clocks(10);
-    rst_n <= 1;
-    cfg_rst_n <= 1;
+    @(negedge clk);
+    rst_n = 1;
+    cfg_rst_n = 1;
     clocks(2);
     wait_ready();
     for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
@@ -1188,54 +1278,54 @@ module impairment_engine_tb;
     edges = 0;
     cfg_edge();
     if (data_first) begin
-      s_axil_wdata <= data;
-      s_axil_wstrb <= 4'hF;
-      s_axil_wvalid <= 1;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1;
       // Unmapped address while AWVALID is low
-      s_axil_awaddr <= 16'h6000;
+      s_axil_awaddr = 16'h6000;
     end else begin
-      s_axil_awaddr <= addr;
-      s_axil_awvalid <= 1;
-      s_axil_wdata <= ~data;
+      s_axil_awaddr = addr;
+      s_axil_awvalid = 1;
+      s_axil_wdata = ~data;
     end
     if (with_read) begin
-      s_axil_araddr <= addr;
-      s_axil_arvalid <= 1;
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1;
     end
     while (!(address_done && data_done && response_done && read_done && read_data_done)) begin
       cfg_edge();
       edges++;
-      if (s_axil_awvalid && s_axil_awready && !address_done) begin
+      if (s_axil_awvalid && edge_awready && !address_done) begin
         address_done = 1;
         write_edge = edges;
-        s_axil_awvalid <= 0;
+        s_axil_awvalid = 0;
       end
-      if (s_axil_wvalid && s_axil_wready && !data_done) begin
+      if (s_axil_wvalid && edge_wready && !data_done) begin
         data_done = 1;
-        s_axil_wvalid <= 0;
+        s_axil_wvalid = 0;
       end
-      if (s_axil_arvalid && s_axil_arready && !read_done) begin
+      if (s_axil_arvalid && edge_arready && !read_done) begin
         read_done = 1;
         read_edge = edges;
-        s_axil_arvalid <= 0;
+        s_axil_arvalid = 0;
       end
-      if (s_axil_bvalid && s_axil_bready && !response_done) begin
+      if (edge_bvalid && edge_bready && !response_done) begin
         response_done = 1;
-        bresp = s_axil_bresp;
+        bresp = edge_bresp;
       end
-      if (s_axil_rvalid && s_axil_rready && !read_data_done) begin
+      if (edge_rvalid && edge_rready && !read_data_done) begin
         read_data_done = 1;
-        rresp = s_axil_rresp;
-        rdata = s_axil_rdata;
+        rresp = edge_rresp;
+        rdata = edge_rdata;
       end
       if (edges == apart) begin
         if (data_first) begin
-          s_axil_awaddr <= addr;
-          s_axil_awvalid <= 1;
+          s_axil_awaddr = addr;
+          s_axil_awvalid = 1;
         end else begin
-          s_axil_wdata <= data;
-          s_axil_wstrb <= 4'hF;
-          s_axil_wvalid <= 1;
+          s_axil_wdata = data;
+          s_axil_wstrb = 4'hF;
+          s_axil_wvalid = 1;
         end
       end
       if (edges > AXI_TIMEOUT) begin
@@ -1243,9 +1333,9 @@ module impairment_engine_tb;
         break;
       end
     end
-    s_axil_awvalid <= 0;
-    s_axil_wvalid <= 0;
-    s_axil_arvalid <= 0;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
     if (response_done && bresp != OKAY)
       fail($sformatf("write %h with %s %0d edges first: response %0d", addr, data_first ? "data" : "address", apart, bresp));
     if (with_read && read_done && address_done) begin
@@ -1697,12 +1787,14 @@ module impairment_engine_tb;
     burst_traffic(30);
     clocks(300);
     progress("holding bready and rready low");
+    @(negedge clk);
     hold_bready = 1;
     hold_rready = 1;
     fork
       read_ok(slice_address(1, RX_PACKETS), value);
       begin
         clocks(60);
+        @(negedge clk);
         hold_rready = 0;
       end
     join
@@ -1710,6 +1802,7 @@ module impairment_engine_tb;
       write_ok(16'h0004, 32'h5A5A_0001);
       begin
         clocks(60);
+        @(negedge clk);
         hold_bready = 0;
       end
     join
@@ -1804,11 +1897,54 @@ module impairment_engine_tb;
     end
   endtask
 
+  // Check the first access after a reset, counting from edge 0, the first clock edge after the release. The
+  // slave raises its ready at the first cfg_clk edge after edge 4 of a core reset, or at c5 of a
+  // configuration reset (c0 being the first cfg_clk edge from edge 0 on), and the handshake follows at the
+  // next cfg_clk edge. After a core reset a slice answers once its SRAMs are cleared, from edge 260 on.
+  task automatic check_first_access(nie_axi_request req, bit core, bit cleared, string what);
+    longint edge0;
+    longint expected;
+    string reset_name;
+    if (core) reset_name = "core";
+    else reset_name = "configuration";
+    edge0 = reset_release_cycle + 1;
+    expected = core ? edge0 + 5 : edge0;
+    if (!is_cfg_edge(expected)) expected++;
+    if (!core) expected += 10;
+    progress($sformatf("%s after the %s reset: issued at edge %0d, ready at edge %0d, taken at edge %0d, response %0d at edge %0d",
+                       what, reset_name, req.issued_cycle - edge0, req.ready_cycle - edge0,
+                       req.taken_cycle - edge0, req.response, req.response_cycle - edge0));
+    if (req.immediate && req.issued_cycle != edge0)
+      fail($sformatf("%s issued at edge %0d after the reset, not in the first cycle", what, req.issued_cycle - edge0));
+    if (req.ready_cycle != expected || req.taken_cycle != expected + 2)
+      fail($sformatf("%s after the %s reset: ready at edge %0d and taken at edge %0d, expected %0d and %0d", what,
+                     reset_name, req.ready_cycle - edge0, req.taken_cycle - edge0,
+                     expected - edge0, expected + 2 - edge0));
+    if (req.response != OKAY)
+      fail($sformatf("%s after the %s reset: response %0d", what, reset_name, req.response));
+    if (cleared && req.response_cycle < edge0 + 4 + 256)
+      fail($sformatf("%s answered at edge %0d after the core reset, before the slice's SRAM clear ends at edge 260", what,
+                     req.response_cycle - edge0));
+  endtask
+
+  // Pulse the core reset with an access planned for the first cycle after it
+  task automatic pulse_core_reset(int cycles, nie_axi_request access);
+    first_access = access;
+    @(negedge clk);
+    rst_n = 0;
+    clocks(cycles);
+    @(negedge clk);
+    rst_n = 1;
+    reset_released();
+    first_access = null;
+  endtask
+
   task automatic run_core_reset();
     int cut_count;
     logic [31:0] value;
     int resp;
-    longint released;
+    nie_axi_request planned;
+    logic [15:0] first_address;
     watchdog_cycles = 60000;
     bring_up();
     set_bench_seed(32'hC0E5_0001);
@@ -1823,31 +1959,41 @@ module impairment_engine_tb;
       clocks(150);
       reset_hold_cycles = 12;
       reset_on_handshake = 1;
+
+      // The first access after the reset goes to a slice, or for the first two cuts is a read of TIMEBASE_LO
+      // queued while the core domain is still in reset
+      first_address = slice_address(target % 4, ((target / 4) % 2 == 0) ? STATUS : CTRL);
+      planned = new(first_address, 1, (target / 4) % 2 == 1);
+      first_access = (target < 2) ? null : planned;
       if (target % 2 == 0) axi_read(addr, value, resp);
       else axi_write(addr, 32'h55, resp);
       if (resp != SLVERR)
         fail($sformatf("%s %h in flight at core reset: response %0d, not SLVERR", (target % 2) ? "write" : "read",
                        addr, resp));
-      if (target < 2 && rst_n === 1'b0) begin
+      if (target < 2) begin
         nie_axi_request req;
+        if (rst_n !== 1'b0) fail("core reset released before the SLVERR response of the access it cut");
         req = new(16'h0008, 0);
         read_requests.push_back(req);
-        while (rst_n !== 1'b1) clocks(1);
-        released = cycle_count;
         while (!req.done) clocks(1);
-        if (req.response != OKAY || req.taken_cycle < released || req.data > edge_index - 4)
-          fail($sformatf("TIMEBASE_LO read during core reset: taken at cycle %0d, reset released at %0d, data %0d",
-                         req.taken_cycle, released, req.data));
+        check_first_access(req, 1, 0, "TIMEBASE_LO read queued in reset");
+        if (req.data > edge_index - 4)
+          fail($sformatf("TIMEBASE_LO read after core reset: data %0d beyond the timebase", req.data));
+        axi_request_plain(planned);
+      end else begin
+        while (!planned.done) clocks(1);
+        if (planned.write) check_first_access(planned, 1, 1, $sformatf("slice %0d CTRL write", target % 4));
+        else check_first_access(planned, 1, 1, $sformatf("slice %0d STATUS read", target % 4));
       end
-      while (rst_n !== 1'b1) clocks(1);
+      first_access = null;
+      value = planned.data;
+      resp = planned.response;
 
       // The first access to a slice waits for its SRAM clear
-      if ((target / 4) % 2 == 0) begin
-        axi_read(slice_address(target % 4, STATUS), value, resp);
+      if (!planned.write) begin
         if (resp != OKAY || value[0] !== 1'b1)
           fail($sformatf("slice %0d STATUS after core reset: response %0d data %h", target % 4, resp, value));
       end else begin
-        axi_write(slice_address(target % 4, CTRL), 1, resp);
         if (resp != OKAY) fail($sformatf("slice %0d CTRL write after core reset: response %0d", target % 4, resp));
       end
       if (edge_index < 256)
@@ -1861,7 +2007,8 @@ module impairment_engine_tb;
     // Single-edge core resets in scan mode while an access is in flight
     progress("single-edge core resets in scan mode with an access in flight");
     cut_count = 0;
-    test_mode <= 1;
+    @(negedge clk);
+    test_mode = 1;
     clocks(4);
     for (int delay = 0; delay < 10; delay++)
       for (int kind = 0; kind < 2; kind++) begin
@@ -1871,6 +2018,7 @@ module impairment_engine_tb;
         reset_delay_cycles = delay;
         reset_sample_cycle = -1;
         response_cycle = -1;
+        @(negedge clk);
         hold_rready = 1;
         hold_bready = 1;
         reset_on_handshake = 3;
@@ -1878,9 +2026,10 @@ module impairment_engine_tb;
           if (kind == 0) axi_read(addr, value, resp);
           else axi_write(addr, 32'h33, resp);
           begin
-            while (!((kind == 0) ? s_axil_rvalid : s_axil_bvalid)) @(posedge clk);
+            while (!((kind == 0) ? s_axil_rvalid : s_axil_bvalid)) @(negedge clk);
             response_cycle = cycle_count;
             clocks(30);
+            @(negedge clk);
             hold_rready = 0;
             hold_bready = 0;
           end
@@ -1897,7 +2046,8 @@ module impairment_engine_tb;
       end
     $display("scan-mode core resets: %0d of 20 accesses cut with SLVERR", cut_count);
     if (cut_count < 10) fail($sformatf("only %0d of 20 accesses in flight at a scan-mode core reset were cut", cut_count));
-    test_mode <= 0;
+    @(negedge clk);
+    test_mode = 0;
     clocks(4);
     for (int p = 0; p < 4; p++) begin
       write_ok(slice_address(p, REORDER_DELAY), 0);
@@ -1907,10 +2057,12 @@ module impairment_engine_tb;
     // Reset with every descriptor entry taken, then take all 512 again
     progress("core reset with every descriptor of every port taken");
     exhaust_descriptors("before the core reset");
-    rst_n <= 0;
-    clocks(12);
-    rst_n <= 1;
-    clocks(2);
+    first_address = slice_address(0, STATUS);
+    planned = new(first_address, 0);
+    pulse_core_reset(12, planned);
+    while (!planned.done) clocks(1);
+    check_first_access(planned, 1, 1, "slice 0 STATUS read");
+    if (planned.data[0] !== 1'b1) fail($sformatf("slice 0 STATUS after core reset: data %h", planned.data));
     wait_ready();
     for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
     exhaust_descriptors("after the core reset");
@@ -1929,6 +2081,8 @@ module impairment_engine_tb;
     int kept_old;
     int took_new;
     int resp;
+    nie_axi_request planned;
+    logic [15:0] first_address;
     watchdog_cycles = 60000;
     kept_old = 0;
     took_new = 0;
@@ -1943,8 +2097,12 @@ module impairment_engine_tb;
       partition = target / 2;
       write_ok(16'h0004, 32'hCAFE_0000 + target);
       if (partition < 4) write_ok(slice_address(partition, PROFILE_INDEX), 8'h11 + partition);
-      reset_hold_cycles = CFG_RESET_CYCLES;
+      // Release in either cfg_clk phase
+      reset_hold_cycles = CFG_RESET_CYCLES + target % 2;
       reset_on_handshake = 2;
+      first_address = (partition < 4) ? slice_address(partition, REORDER_DELAY) : scheduler_address(1, LATE_DESCRIPTORS);
+      planned = new(first_address, 0);
+      first_access = planned;
       if (target % 2 == 0) begin
         if (partition < 4) axi_read(slice_address(partition, PROFILE_INDEX), value, resp);
         else axi_read(scheduler_address(0, SCHEDULER_FREE), value, resp);
@@ -1953,9 +2111,13 @@ module impairment_engine_tb;
         else axi_write(scheduler_address(0, LATE_DESCRIPTORS), 32'h1, resp);
       end
       if (resp != ABORTED) fail($sformatf("access in flight at cfg reset completed with response %0d", resp));
-      while (cfg_rst_n !== 1'b1) clocks(1);
+      while (!planned.done) clocks(1);
+      first_access = null;
+      if (partition < 4) check_first_access(planned, 0, 0, $sformatf("slice %0d REORDER_DELAY read", partition));
+      else check_first_access(planned, 0, 0, "scheduler LATE_DESCRIPTORS read");
+      value = planned.data;
+      resp = planned.response;
       if (partition < 4) begin
-        axi_read(slice_address(partition, REORDER_DELAY), value, resp);
         if (resp != OKAY || value[8:0] !== 9'd12)
           fail($sformatf("first read after cfg reset: response %0d data %h, expected 12", resp, value));
         read_ok(slice_address(partition, PROFILE_INDEX), value);
@@ -1963,7 +2125,6 @@ module impairment_engine_tb;
           fail($sformatf("slice %0d PROFILE_INDEX %h after cfg reset", partition, value));
         index_shadow[partition] = value[7:0];
       end else begin
-        axi_read(scheduler_address(1, LATE_DESCRIPTORS), value, resp);
         if (resp != OKAY || value !== 0)
           fail($sformatf("first read after cfg reset: response %0d data %h, expected 0", resp, value));
       end
@@ -1990,7 +2151,8 @@ module impairment_engine_tb;
           #(0.1 + 0.05 * (k % 4));
           cfg_rst_n = 0;
           clocks(CFG_RESET_CYCLES);
-          cfg_rst_n <= 1;
+          @(negedge clk);
+          cfg_rst_n = 1;
         end
       join
       while (cfg_rst_n !== 1'b1) clocks(1);
@@ -2018,16 +2180,18 @@ module impairment_engine_tb;
     logic [15:0] unlisted[8] = '{16'h0010, 16'h0FFC, 16'h1018, 16'h1038, 16'h2064, 16'h4FFC, 16'h5040, 16'h5FFC};
     logic [15:0] unmapped[3] = '{16'h6000, 16'h8000, 16'hFFFC};
     watchdog_cycles = 60000;
-    rst_n <= 0;
-    cfg_rst_n <= 0;
+    rst_n = 0;
+    cfg_rst_n = 0;
     clocks(10);
-    rst_n <= 1;
-    cfg_rst_n <= 1;
+    @(negedge clk);
+    rst_n = 1;
+    cfg_rst_n = 1;
     clocks(2);
     wait_ready();
 
     // Reset values
     progress("reading reset values");
+    @(negedge clk);
     for (int p = 0; p < 4; p++)
       if (rx_tready[p] !== 1'b0) fail($sformatf("rx%0d_tready high with CTRL.ENABLE at its reset value", p));
     expect_read(16'h0000, 32'h4E49_4501, "ENGINE_ID");
@@ -2190,6 +2354,7 @@ module impairment_engine_tb;
     if (!long_packet.decided) fail("port 0: packet in progress not finished after CTRL.ENABLE was cleared");
     clocks(200);
     if (port_packets[0][long_packet.seq + 1].started) fail("port 0 took a new packet while disabled");
+    @(negedge clk);
     if (rx_tready[0] !== 1'b0) fail("rx0_tready high while the port is disabled and idle");
     write_ok(slice_address(0, CTRL), 1);
     seed_write_backlog(0);

@@ -140,16 +140,26 @@ package nie_bench_pkg;
   class nie_axi_request;
     logic [15:0] address;
     logic [31:0] data;
+    bit          write;
+    bit          immediate;
     int          response;
     bit          done;
+    longint      issued_cycle;
+    longint      ready_cycle;
     longint      taken_cycle;
+    longint      response_cycle;
 
-    function new(logic [15:0] request_address, logic [31:0] write_data);
+    function new(logic [15:0] request_address, logic [31:0] write_data, bit is_write = 0);
       address = request_address;
       data = write_data;
+      write = is_write;
+      immediate = 0;
       response = -1;
       done = 0;
+      issued_cycle = -1;
+      ready_cycle = -1;
       taken_cycle = 0;
+      response_cycle = -1;
     endfunction
   endclass
 
