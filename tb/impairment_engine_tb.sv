@@ -1883,6 +1883,93 @@ module impairment_engine_tb;
     expect_far[3] = 1;
     check_idle_resources();
     if (model[0].saturated_packets == 0) fail("no offset reached the saturation");
+    far_around_core_reset(1);
+  endtask
+
+  // Stop port p's releaser at a slot of twelve packets with its egress held
+  task automatic stop_releaser(input int p, output longint slot);
+    for (int i = 0; i < 12; i++) write_profile(p, 110 + i, make_profile(.delay(30 - i)));
+    stalled[p].delete();
+    stall_port(p, slot_now() + 4);
+    while (!stalled[p][$].decided) clocks(1);
+    slot = stalled_slot(p);
+    wait_slot(slot + 20);
+  endtask
+
+  // Send a packet of the largest offset and compare FAR_DESCRIPTORS with what the releaser's slot makes of it
+  task automatic send_far_candidate(input int p, input logic [31:0] count_before, output nie_packet pkt,
+                                    output logic [31:0] expected);
+    logic [31:0] value;
+    longint distance;
+    pkt = send(p, 81, 64);
+    while (!pkt.decided) clocks(1);
+    clocks(ISSUE_MAX_CYCLES + 16);
+    read_ok(scheduler_address(p, RELEASE_SLOT), value);
+    distance = (exact_slot(pkt) - value[15:0]) & 16'hFFFF;
+    expected = count_before + (distance >= 512);
+    read_ok(scheduler_address(p, FAR_DESCRIPTORS), value);
+    progress($sformatf("port %0d: slot %0d lies %0d slots past the releaser, FAR_DESCRIPTORS %0d, expected %0d", p,
+                       exact_slot(pkt), distance, value, expected));
+    if (exact_slot(pkt) < 0) fail($sformatf("port %0d seq %0d: no exact slot for the far candidate", p, pkt.seq));
+    if (value !== expected)
+      fail($sformatf("scheduler port %0d FAR_DESCRIPTORS %0d, expected %0d", p, value, expected));
+  endtask
+
+  // A far descriptor held at a core reset in traffic, then the port's first descriptor after the reset at the
+  // largest offset, then a far descriptor behind a stopped releaser. A slice places a descriptor at most 500
+  // slots past its issue slot, so the first one after the reset cannot lie 512 slots past a releaser that
+  // keeps to the timebase, and only a releaser stopped by earlier descriptors of the port leaves one far.
+  task automatic far_around_core_reset(int p);
+    nie_axi_request planned;
+    nie_packet far_packet;
+    nie_packet first_packet;
+    logic [15:0] first_address;
+    logic [31:0] count_before;
+    logic [31:0] expected;
+    logic [31:0] value;
+    longint stall;
+
+    progress($sformatf("port %0d: far descriptor held at a core reset in traffic", p));
+    write_profile(p, 81, make_profile(.delay(500)));
+    read_ok(scheduler_address(p, FAR_DESCRIPTORS), count_before);
+    stop_releaser(p, stall);
+    send_far_candidate(p, count_before, far_packet, expected);
+    if (expected != count_before + 1) fail($sformatf("port %0d: held descriptor not far of the stopped releaser", p));
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        for (int n = 0; n < 40; n++) void'(send(q, 7, 64 + 16 * (n % 5), n % 3));
+    clocks(120);
+    first_address = slice_address(p, STATUS);
+    planned = new(first_address, 0);
+    pulse_core_reset(12, planned);
+    tx_mode[p] = 0;
+    while (!planned.done) clocks(1);
+    check_first_access(planned, 1, 1, $sformatf("slice %0d STATUS read", p));
+    wait_ready();
+    for (int q = 0; q < 4; q++) write_ok(slice_address(q, CTRL), 1);
+    for (int q = 0; q < 4; q++) begin
+      expect_read(scheduler_address(q, FAR_DESCRIPTORS), 0, $sformatf("scheduler port %0d FAR_DESCRIPTORS after the core reset", q));
+      expect_far[q] = 0;
+    end
+
+    // First descriptor of the port after the reset
+    progress($sformatf("port %0d: first descriptor after the core reset at an offset of 500 slots", p));
+    write_profile(p, 81, make_profile(.delay(500)));
+    send_far_candidate(p, 0, first_packet, expected);
+    expect_far[p] = expected;
+
+    // Far again behind a stopped releaser, counted once
+    progress($sformatf("port %0d: far descriptor after the core reset behind a stopped releaser", p));
+    stop_releaser(p, stall);
+    send_far_candidate(p, expect_far[p], far_packet, expected);
+    if (expected != expect_far[p] + 1) fail($sformatf("port %0d: descriptor not far of the stopped releaser", p));
+    expect_far[p] = expected;
+    tx_mode[p] = 0;
+    drain(20000);
+    if (first_packet.copies_seen == 0 || far_packet.copies_seen == 0)
+      fail($sformatf("port %0d: packets after the core reset did not leave", p));
+    for (int q = 0; q < 4; q++) check_counters(q);
+    check_idle_resources();
   endtask
 
   // Keep every port busy in the background
