@@ -17,9 +17,9 @@
 +  int           reorder_overtakes[4] = '{default: 0};
 +  int           duplicate_passes[4] = '{default: 0};
  
-   // Report a mismatch
-   function automatic void fail(string message);
-@@ -302,8 +301,6 @@
+   // Slave outputs as the last cfg_clk edge sampled them
+   logic         edge_awready = 0;
+@@ -346,8 +345,6 @@
        end
        model[p].reset();
        index_shadow[p] = 0;
@@ -28,7 +28,7 @@
        for (int i = 0; i < 3; i++) begin
          seed_window[p][i] = 0;
          seed_window_count[p][i] = 0;
-@@ -343,8 +340,6 @@
+@@ -387,8 +384,6 @@
    // Decide a packet at its last beat
    function automatic void decide(int p, nie_packet pkt);
      draws_t d;
@@ -37,7 +37,7 @@
      longint issue_low;
      longint issue_high;
      fate_t merged;
-@@ -362,17 +357,11 @@
+@@ -406,17 +401,11 @@
      for (int i = 0; i < 3; i++) if (seed_window[p][i]) seed_window_count[p][i]++;
      d = m.draw();
      pkt.uniform_draw = d.uniform;
@@ -56,7 +56,7 @@
        if (!pkt.fate[c].lost) pkt.fate[c] = m.place(pkt.flow, pkt.fate[c], pkt.arrival_slot, issue_low, issue_high);
      end
      if (pkt.profiles == 2 && (pkt.fate[0].lost != pkt.fate[1].lost ||
-@@ -598,7 +587,7 @@
+@@ -642,7 +631,7 @@
        return;
      end
  
@@ -65,7 +65,7 @@
      while (flow_open[p][pkt.flow].size() > 0) begin
        nie_packet head;
        head = flow_open[p][pkt.flow][0];
-@@ -609,8 +598,13 @@
+@@ -653,8 +642,13 @@
        nie_packet earlier;
        earlier = flow_open[p][pkt.flow][i];
        if (earlier.seq >= pkt.seq) break;
@@ -80,7 +80,7 @@
      end
  
      // Release slot and latency
-@@ -789,10 +783,6 @@
+@@ -861,10 +855,6 @@
      p = addr[15:12] - 1;
      case (addr[11:0])
        SEED0, SEED0 + 4, SEED0 + 8: seed_window[p][(addr[11:0] - SEED0) / 4] <= 1;
@@ -91,7 +91,7 @@
        PROFILE_CMD: if (data == 1) begin
          profile_new[p][index_shadow[p]] <= {data_shadow[p][3], data_shadow[p][2], data_shadow[p][1], data_shadow[p][0]};
          profile_pending[p][index_shadow[p]] <= 1;
-@@ -813,10 +803,6 @@
+@@ -885,10 +875,6 @@
          seed_load_value[p][i] <= data;
          seed_load_serial[p][i] <= seed_load_serial[p][i] + 1;
        end
@@ -102,7 +102,7 @@
        PROFILE_INDEX: index_shadow[p] = data[7:0];
        PROFILE_DATA0, PROFILE_DATA0 + 4, PROFILE_DATA0 + 8, PROFILE_DATA0 + 12:
          data_shadow[p][(addr[11:0] - PROFILE_DATA0) / 4] = data;
-@@ -1354,11 +1340,11 @@
+@@ -1444,11 +1430,11 @@
        write_profile(p, 10, make_profile(.delay(20), .good_to_bad(8000), .bad_to_good(16000),
                                          .loss_good(2000), .loss_bad(40000)));
        write_profile(p, 11, make_profile(.delay(15), .jitter(10), .duplicate_prob(20000)));
@@ -116,7 +116,7 @@
        write_profile(p, 15, make_profile(.delay(12), .jitter(20), .duplicate_prob(32768)));
      end
    endtask
-@@ -1679,6 +1665,7 @@
+@@ -1769,6 +1755,7 @@
      burst_traffic(30);
      finish_checks();
      jitter_phases();
@@ -124,7 +124,7 @@
    endtask
  
    task automatic run_backpressure();
-@@ -2148,7 +2135,7 @@
+@@ -2399,7 +2386,7 @@
      for (int p = 0; p < 4; p++) begin
        write_profile(p, 40, make_profile(.delay(30)));
        write_profile(p, 41, make_profile(.delay(12)));
@@ -133,7 +133,7 @@
      end
      for (int p = 0; p < 4; p++) write_ok(slice_address(p, REORDER_DELAY), 20);
      for (int p = 0; p < 4; p++)
-@@ -2193,6 +2180,8 @@
+@@ -2445,6 +2432,8 @@
      if (rx_tready[0] !== 1'b0) fail("rx0_tready high while the port is disabled and idle");
      write_ok(slice_address(0, CTRL), 1);
      seed_write_backlog(0);
@@ -142,7 +142,7 @@
      finish_checks();
    endtask
  
-@@ -2237,6 +2226,7 @@
+@@ -2489,6 +2478,7 @@
          pkt.empty_last = 1;
        end
      finish_checks();
@@ -150,7 +150,7 @@
    endtask
  
    task automatic run_slot_lists();
-@@ -2528,6 +2518,221 @@
+@@ -2780,6 +2770,221 @@
      end
    endtask
  
