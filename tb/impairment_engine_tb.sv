@@ -2515,6 +2515,105 @@ module impairment_engine_tb;
     check_idle_resources();
   endtask
 
+  // Issue a packet of each flow that has just turned 2^15 slots old in the slot after the aging sweep reads it.
+  // Every flow unused since the reset turns old at slot 32768, and the sweep reads one flow a slot at a phase
+  // that the ports do not show. Port 1 sends flow -x and port 2 flow 1 - x (mod 256) in the slot whose issue
+  // falls at 32768 + x + 1, which meets the sweep on one of the two ports at any phase. Each of these packets
+  // turns its flow bad, and a later packet of the flow, whose draw would keep a good flow good, is lost only
+  // if the loss state was kept.
+  task automatic sweep_cancel_phase();
+    localparam longint OLD_SLOT = 32768;
+    localparam int LEAD = 3;
+    int flows[2][$];
+    logic [15:0] hit_draw[2][256];
+    logic [31:0] state[2];
+    logic [31:0] start_state[2];
+    logic [31:0] final_state[2];
+    logic [127:0] bits;
+    nie_packet hits[$];
+    int follow_ups;
+    int dummies;
+
+    // Predict each port's draws for one packet of every unused flow
+    for (int q = 0; q < 2; q++) begin
+      state[q] = model[q + 1].generator[0];
+      start_state[q] = state[q];
+      for (int x = 0; x < 256; x++) begin
+        int f;
+        f = (q == 0) ? (256 - x) % 256 : (257 - x) % 256;
+        if ((f >= 10 && f <= 14) || f == 70) continue;
+        flows[q].push_back(f);
+        state[q] = xorshift(state[q]);
+        hit_draw[q][f] = state[q][31:16];
+      end
+      final_state[q] = state[q];
+    end
+
+    // Give each flow a good-to-bad threshold just above its draw
+    progress($sformatf("ports 1 and 2: %0d flows each with a threshold from their draws", flows[0].size()));
+    for (int q = 0; q < 2; q++) begin
+      bits = make_profile(.delay(0), .loss_bad(65535));
+      for (int k = 0; k < 4; k++) if (k != 1) write_ok(slice_address(q + 1, PROFILE_DATA0 + 4 * k), bits[32*k +: 32]);
+      foreach (flows[q][i]) begin
+        int f;
+        f = flows[q][i];
+        bits = make_profile(.delay(0), .good_to_bad((hit_draw[q][f] == 16'hFFFF) ? 65535 : hit_draw[q][f] + 1),
+                            .loss_bad(65535));
+        write_ok(slice_address(q + 1, PROFILE_INDEX), f);
+        write_ok(slice_address(q + 1, PROFILE_DATA0 + 4), bits[63:32]);
+        write_ok(slice_address(q + 1, PROFILE_CMD), 1);
+      end
+    end
+    if (slot_now() >= OLD_SLOT - LEAD - 4) fail($sformatf("sweep phase: profiles written only at slot %0d", slot_now()));
+    for (int q = 0; q < 2; q++)
+      if (model[q + 1].generator[0] !== start_state[q])
+        fail($sformatf("sweep phase: port %0d drew after the prediction", q + 1));
+
+    // One packet a slot on each port across the sweep's first pass over the old flows
+    progress("ports 1 and 2: one packet of each old flow a slot as the sweep turns them");
+    for (int x = 0; x < 256; x++) begin
+      wait_slot(OLD_SLOT - LEAD + x);
+      for (int q = 0; q < 2; q++) begin
+        int f;
+        f = (q == 0) ? (256 - x) % 256 : (257 - x) % 256;
+        if ((f >= 10 && f <= 14) || f == 70) continue;
+        hits.push_back(send(q + 1, f, 16));
+      end
+    end
+    while (!hits[$].decided) clocks(1);
+    clocks(64);
+    for (int q = 0; q < 2; q++)
+      if (model[q + 1].generator[0] !== final_state[q])
+        fail($sformatf("sweep phase: port %0d generator %h, predicted %h", q + 1, model[q + 1].generator[0], final_state[q]));
+
+    // A later packet of each flow, after packets of flow 70 that skip the draws that would turn it bad
+    follow_ups = 0;
+    dummies = 0;
+    for (int q = 0; q < 2; q++) begin
+      state[q] = model[q + 1].generator[0];
+      foreach (flows[q][i]) begin
+        int f;
+        int skipped;
+        f = flows[q][i];
+        if (hit_draw[q][f] == 16'hFFFF) continue;
+        skipped = 0;
+        while (xorshift(state[q]) >> 16 <= hit_draw[q][f] && skipped < 1000) begin
+          state[q] = xorshift(state[q]);
+          void'(send(q + 1, 70, 16));
+          skipped++;
+        end
+        if (skipped >= 1000) continue;
+        state[q] = xorshift(state[q]);
+        void'(send(q + 1, f, 16));
+        follow_ups++;
+        dummies += skipped;
+      end
+    end
+    progress($sformatf("ports 1 and 2: %0d later packets of the old flows behind %0d of flow 70", follow_ups, dummies));
+    while (rx_queue[1].size() != 0 || rx_queue[2].size() != 0 || rx_current[1] != null || rx_current[2] != null)
+      clocks(16);
+  endtask
+
   task automatic run_wrap();
     watchdog_cycles = 310000;
     bring_up();
@@ -2532,10 +2631,13 @@ module impairment_engine_tb;
     // carries past 16 bits.
     progress("idle until the slot count nears 65536, port 0 dropping every packet");
     write_profile(0, 71, make_profile(.delay(0), .loss_good(65535)));
-    while (edge_index - 4 < 4 * (65536 - 60)) begin
-      while (rx_queue[0].size() < 128 && slot_now() + rx_queue[0].size() < 65536 - 100) void'(send(0, 71, 16));
-      clocks(256);
-    end
+    fork
+      while (edge_index - 4 < 4 * (65536 - 60)) begin
+        while (rx_queue[0].size() < 128 && slot_now() + rx_queue[0].size() < 65536 - 100) void'(send(0, 71, 16));
+        clocks(256);
+      end
+      sweep_cancel_phase();
+    join
     fates_traffic(40, 0);
 
     // Order clamp of one flow, with the timebase past 2^15 slots
