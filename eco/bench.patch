@@ -150,7 +150,7 @@
    endtask
  
    task automatic run_slot_lists();
-@@ -2780,6 +2770,221 @@
+@@ -2882,6 +2872,221 @@
      end
    endtask
  
