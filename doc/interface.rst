@@ -57,10 +57,8 @@ equals ``4n``.
 
 The configuration reset is released the same way in ``cfg_clk`` edges. Call
 c0 the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high. The
-AXI4-Lite slave leaves reset at c4 and acts from c5, ten ``clk`` edges after
-c0. The slave sees the core domain's reset on ``cfg_clk`` too, so after a core
-reset it acts from the first ``cfg_clk`` edge after edge 4, which is edge 5 or
-edge 6.
+AXI4-Lite slave, which runs on ``cfg_clk``, leaves its own reset at c4, and it
+sees the end of a core reset at the first ``cfg_clk`` edge after edge 4.
 
 Stream ports
 ------------

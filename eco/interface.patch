@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -142,19 +142,25 @@
+@@ -140,19 +140,25 @@
  1. The arrival slot A is the slot in which the first beat moved at
     ``rx<p>``. The issue slot I is the slot in which the descriptor is issued,
     at least one cycle after the last beat.
@@ -32,7 +32,7 @@
  
  Random draws and decisions
  --------------------------
-@@ -203,7 +209,9 @@
+@@ -201,7 +207,9 @@
  5. A duplicated packet leaves twice, both copies at the same slot, the copy
     right behind the original. Where the copy reaches the scheduler after the
     releaser has taken that slot (a late descriptor), it leaves in the next slot
@@ -43,7 +43,7 @@
  
  Two runs with the same seeds, profiles and packet sequence give the same
  decisions, whatever the idle cycles and back-pressure.
-@@ -250,8 +258,8 @@
+@@ -248,8 +256,8 @@
       - ``flag``
       - Stored and read back, no function
     * - 127:116
@@ -54,7 +54,7 @@
  
  The state entry of each flow is 32 bits: bit 31 is the loss state s (1 = bad)
  and bits 30:0 the last release slot L. After a core reset every profile and
-@@ -362,7 +370,9 @@
+@@ -360,7 +368,9 @@
       - ``REORDER_DELAY``
       - RW
       - 0
@@ -65,7 +65,7 @@
     * - 0x020
       - ``PROFILE_INDEX``
       - RW
-@@ -473,11 +483,12 @@
+@@ -471,11 +481,12 @@
     * - Case
       - Outcome
     * - Profile write while packets of that flow arrive
