@@ -71,3 +71,5 @@ The records below explain each run that decided something.
      - ``l3-top-late-change.rst``: the top on the changed slice, its whole run, flat timing, spread IR and hand-off set
    * - E5
      - ``e5-make-signoff-late-change.rst``: ``make signoff`` with the late change from a clean checkout, stopped before its last run
+   * - M2
+     - ``m2-bench-drive-race.rst``: the bench's inputs at the falling edge, the first access after a reset, and far descriptors around a core reset
