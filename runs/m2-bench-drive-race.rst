@@ -165,9 +165,11 @@ Results
 
 The scheduler, the top and the changed slice ran on commit 1edf1e5, before
 the sweep phase, at ``-j 4``. The slice and the top on the changed slice
-ran on commit 6713f46, with it, side by side at ``-j 2`` each. The slice's
-run on 1edf1e5 is kept for comparison. Every run reads SIGNOFF PARTIAL with
-its six checks passed, and coverage at every level equals E5's.
+ran on commit 6713f46, with it, side by side at ``-j 2`` each, and the
+scheduler's draw ran again on 6713f46 with ``--only lock,design,mutants``
+(``release_scheduler-sweep``) and read the same. The slice's run on 1edf1e5
+is kept for comparison. Every run reads SIGNOFF PARTIAL with its checks
+passed, and coverage at every level equals E5's.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,7 @@ These points stay open:
 - The scheduler's mutant 13 is caught only by its own bench, which does not
   count at a release, where the draw stays at 25 of 30.
 - The sweep phase changes the draws and timing of the later part of run
-  wrap on ports 1 and 2. The scheduler's, the top's and the changed slice's
-  draws and gate-level runs were not made again with it, so their figures
-  above are those of commit 1edf1e5. The top on the changed slice ran the
-  phase on the top's netlists.
+  wrap on ports 1 and 2. The top's and the changed slice's draws, and the
+  scheduler's and the top's gate-level runs, were not made again with it,
+  so those figures above are of commit 1edf1e5. The top on the changed
+  slice ran the phase on the top's netlists.
