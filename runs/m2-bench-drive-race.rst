@@ -165,9 +165,10 @@ Results
 
 The scheduler, the top and the changed slice ran on commit 1edf1e5, before
 the sweep phase, at ``-j 4``. The slice and the top on the changed slice
-ran on commit 6713f46, with it, side by side at ``-j 2`` each, and the
-scheduler's draw ran again on 6713f46 with ``--only lock,design,mutants``
-(``release_scheduler-sweep``) and read the same. The slice's run on 1edf1e5
+ran on commit 6713f46, with it, side by side at ``-j 2`` each. The draws of
+the scheduler and of the changed slice ran again on 6713f46 with ``--only
+lock,design,mutants`` (``release_scheduler-sweep``,
+``impairment_slice_eco-sweep``). The slice's run on 1edf1e5
 is kept for comparison. Every run reads SIGNOFF PARTIAL with its checks
 passed, and coverage at every level equals E5's.
 
@@ -188,10 +189,10 @@ passed, and coverage at every level equals E5's.
      - ``impairment_slice-sweep``, 6713f46 (``impairment_slice-bench``, 1edf1e5)
    * - ``release_scheduler``
      - 26 of 30 (25 at a release), 19 of 20
-     - 26 of 30 (25 by the engine's bench alone), 19 of 20
+     - 26 of 30 (25 by the engine's bench alone), 19 of 20, on both commits
      - 100%, 100% (99.4%, 99.2% by the engine's bench alone)
      - 24 of 24
-     - ``release_scheduler-bench``, 1edf1e5
+     - ``release_scheduler-sweep``, 6713f46 (``release_scheduler-bench``, 1edf1e5)
    * - ``impairment_engine``
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
@@ -200,10 +201,10 @@ passed, and coverage at every level equals E5's.
      - ``impairment_engine-bench``, 1edf1e5
    * - ``impairment_slice_eco``
      - 27 of 30, 18 of 20
-     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20 (27 of 30, 17 of 20 on 1edf1e5)
      - 99.8%, 99.5%
      - 24 of 24
-     - ``impairment_slice_eco-bench``, 1edf1e5
+     - ``impairment_slice_eco-sweep``, 6713f46 (``impairment_slice_eco-bench``, 1edf1e5)
    * - ``impairment_engine_eco``
      - 27 of 30, 20 of 20 (L3)
      - 27 of 30, 20 of 20
@@ -237,7 +238,7 @@ These points stay open:
 - The scheduler's mutant 13 is caught only by its own bench, which does not
   count at a release, where the draw stays at 25 of 30.
 - The sweep phase changes the draws and timing of the later part of run
-  wrap on ports 1 and 2. The top's and the changed slice's draws, and the
-  scheduler's and the top's gate-level runs, were not made again with it,
+  wrap on ports 1 and 2. The top's draw, and the gate-level runs of the
+  scheduler, the top and the changed slice, were not made again with it,
   so those figures above are of commit 1edf1e5. The top on the changed
   slice ran the phase on the top's netlists.

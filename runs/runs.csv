@@ -53,4 +53,4 @@ E5,2026-12-21,623df24,release_scheduler,whole sign-off run in make signoff,56.5,
 E5,2026-12-21,623df24,impairment_slice,whole sign-off run of the changed slice in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS in 43 min 48 s at 5 cores; figures equal to L2 and L3
 E5,2026-12-21,623df24,impairment_engine,whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.10% and 7.28%) in 2 h 39 min 29 s at 13 cores; figures equal to E4; the run on the changed slice that follows was stopped
 C5,2026-12-21,623df24,all levels,own checks in E5,21.1,0,10.1,,,,,,,flat timing before and after the late change spread IR scan shift reset SLVT and floorplan checks pass; the IR sum fails with the command's top figure; every bad case fails
-M2,2026-12-22,6713f46,all levels,mutant draws coverage and gate-level runs with the bench's inputs at the falling edge,,,,,,,,,,slice 27 of 30 and 18 of 20 with the sweep phase (17 of 20 on 1edf1e5); scheduler 26 of 30 and 19 of 20; top 27 of 30 and 20 of 20; changed slice 27 of 30 and 17 of 20 on 1edf1e5; top on the changed slice 27 of 30 and 20 of 20; coverage and 24 of 24 gate-level runs pass at every level; the first-access check fails with its expected edge one late
+M2,2026-12-22,6713f46,all levels,mutant draws coverage and gate-level runs with the bench's inputs at the falling edge,,,,,,,,,,slice 27 of 30 and 18 of 20 with the sweep phase (17 of 20 on 1edf1e5); scheduler 26 of 30 and 19 of 20; top 27 of 30 and 20 of 20; changed slice 27 of 30 and 18 of 20 with the sweep phase (17 of 20 on 1edf1e5); top on the changed slice 27 of 30 and 20 of 20; coverage and 24 of 24 gate-level runs pass at every level; the first-access check fails with its expected edge one late
