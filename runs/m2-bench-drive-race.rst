@@ -166,9 +166,9 @@ Results
 The scheduler, the top and the changed slice ran on commit 1edf1e5, before
 the sweep phase, at ``-j 4``. The slice and the top on the changed slice
 ran on commit 6713f46, with it, side by side at ``-j 2`` each. The draws of
-the scheduler and of the changed slice ran again on 6713f46 with ``--only
-lock,design,mutants`` (``release_scheduler-sweep``,
-``impairment_slice_eco-sweep``). The slice's run on 1edf1e5
+the scheduler, the top and the changed slice ran again on 6713f46 with
+``--only lock,design,mutants`` (``release_scheduler-sweep``,
+``impairment_engine-sweep``, ``impairment_slice_eco-sweep``). The slice's run on 1edf1e5
 is kept for comparison. Every run reads SIGNOFF PARTIAL with its checks
 passed, and coverage at every level equals E5's.
 
@@ -195,10 +195,10 @@ passed, and coverage at every level equals E5's.
      - ``release_scheduler-sweep``, 6713f46 (``release_scheduler-bench``, 1edf1e5)
    * - ``impairment_engine``
      - 27 of 30, 20 of 20
-     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20, on both commits
      - 99.6%, 99.3%
      - 24 of 24
-     - ``impairment_engine-bench``, 1edf1e5
+     - ``impairment_engine-sweep``, 6713f46 (``impairment_engine-bench``, 1edf1e5)
    * - ``impairment_slice_eco``
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20 (27 of 30, 17 of 20 on 1edf1e5)
@@ -238,7 +238,7 @@ These points stay open:
 - The scheduler's mutant 13 is caught only by its own bench, which does not
   count at a release, where the draw stays at 25 of 30.
 - The sweep phase changes the draws and timing of the later part of run
-  wrap on ports 1 and 2. The top's draw, and the gate-level runs of the
-  scheduler, the top and the changed slice, were not made again with it,
-  so those figures above are of commit 1edf1e5. The top on the changed
-  slice ran the phase on the top's netlists.
+  wrap on ports 1 and 2. The gate-level runs and coverage of the scheduler,
+  the top and the changed slice were not made again with it, so those
+  figures above are of commit 1edf1e5. The top on the changed slice ran
+  the phase on the top's netlists.
