@@ -272,8 +272,9 @@ check-floorplan-final: $(foreach level,$(LEVELS),build/$(level)/final.odb)
 # and the checks that read layouts alone at LANE_THREADS. Each step starts
 # when its measured memory fits (record E6), so on 47 GB the two top-level
 # runs go one after the other. The slice and the changed slice are judged at
-# the release bars. Each run records its figures in runs/signoff.csv, which
-# is committed after a run from a clean checkout. The memory of every process
+# the release bars, which hold their figures to runs/signoff.csv; the other
+# runs record theirs there, and the file is committed after a run from a
+# clean checkout. The memory of every process
 # under the script is sampled into build/signoff-memory.csv.
 SIGNOFF_THREADS ?= 13
 SLICE_THREADS ?= 6

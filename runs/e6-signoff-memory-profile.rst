@@ -179,7 +179,15 @@ The runs at the release bars read::
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 At a release the scheduler's own port bench does not count, so its draw
-catches 25 of 30, against 26 in its plain run. The survivors are those of
+catches 25 of 30, against 26 in its plain run. The command takes no
+``--record`` beside ``--release``. A first rehearsal of the new schedule
+started both slices' runs with both options, and each stopped at once with
+"SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own". A run at the release bars holds its figures to
+``runs/signoff.csv`` within 2% instead, so the slices' bench and power
+figures, which the bench's new timing moved (run M2: the workload takes
+7,008 cycles where E5's took 6,677), were renewed there first with ``--only
+bench,power --record`` on the signed-off layouts. The survivors are those of
 record M1 (9, 13, 21, 27 and 28). Every other check of both runs passed
 with the figures of E5.
 

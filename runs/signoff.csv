@@ -33,7 +33,7 @@ impairment_engine_eco,setup_slack_ns,0.02768
 impairment_engine_eco,synth_cells,14763
 impairment_engine_eco,timed_endpoints,32944
 impairment_engine_eco,wire_length_um,445303
-impairment_slice,bench_cycles,6677
+impairment_slice,bench_cycles,7008
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
 impairment_slice,cell_area_um2,5603.65
@@ -43,12 +43,12 @@ impairment_slice,excepted_endpoints,0
 impairment_slice,exceptions,2
 impairment_slice,hold_slack_ns,0.008241
 impairment_slice,period_ns,0.909
-impairment_slice,power_mw,63.3989
+impairment_slice,power_mw,63.1512
 impairment_slice,setup_slack_ns,0.02255
 impairment_slice,synth_cells,19336
 impairment_slice,timed_endpoints,38750
 impairment_slice,wire_length_um,543842
-impairment_slice_eco,bench_cycles,6677
+impairment_slice_eco,bench_cycles,7008
 impairment_slice_eco,bench_port_gbps,140.8
 impairment_slice_eco,bench_release_latency_cycles,13
 impairment_slice_eco,cell_area_um2,5649.72
@@ -59,7 +59,7 @@ impairment_slice_eco,excepted_endpoints,0
 impairment_slice_eco,exceptions,2
 impairment_slice_eco,hold_slack_ns,0.008241
 impairment_slice_eco,period_ns,0.909
-impairment_slice_eco,power_mw,63.4093
+impairment_slice_eco,power_mw,63.1613
 impairment_slice_eco,setup_slack_ns,0.023742
 impairment_slice_eco,synth_cells,19515
 impairment_slice_eco,timed_endpoints,39134

@@ -143,15 +143,17 @@ check bump-sources || status=1
 rm -f build/signoff-late-change.built
 
 # Phase 1: both partitions and the late change
-# The slice is judged at the release bars, which its run can meet. The
-# scheduler's plain run is the one that the top's levels check reads: at the
-# release bars its own port bench does not count, and the run fails on its
+# The slice and the changed slice are judged at the release bars, which
+# their runs can meet. A release run takes no --record: it holds its figures
+# to those in runs/signoff.csv instead. The scheduler's plain run is the one
+# that the top's levels check reads, and it records its figures: at the
+# release bars its own port bench does not count and the run fails on its
 # mutant draw, so phase 3 adds that run in a folder of its own. The changed
 # slice's run starts once the late change's proofs have written its netlist
 # and its memory fits.
 partition_tail="routing slack clocks"
 whole_run impairment_slice "$slice_threads" "$slice_gb" "$partition_tail_gb" "$partition_tail" \
-    "--release $signoff_args" &
+    "--release" &
 slice_pid=$!
 whole_run release_scheduler "$scheduler_threads" "$scheduler_gb" "$partition_tail_gb" "$partition_tail" \
     "$signoff_args" &
@@ -162,7 +164,7 @@ scheduler_pid=$!
     check late-change-checks "$late_threads" "$late_gb" || late=1
     touch build/signoff-late-change.built
     whole_run impairment_slice_eco "$late_threads" "$slice_gb" "$partition_tail_gb" "$partition_tail" \
-        "--release $signoff_args" || late=1
+        "--release" || late=1
     exit $late
 ) &
 late_pid=$!
