@@ -75,3 +75,5 @@ The records below explain each run that decided something.
      - ``m2-bench-drive-race.rst``: the bench's inputs at the falling edge, the first access after a reset, and far descriptors around a core reset
    * - E6
      - ``e6-signoff-memory-profile.rst``: time and memory of a top-level run and of each step, the runs at the release bars, and the schedule of ``make signoff``
+   * - E7
+     - ``e7-make-signoff-rehearsal.rst``: the first phase of the scheduled ``make signoff`` from a clean checkout, stopped once the top's run had started

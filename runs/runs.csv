@@ -57,3 +57,6 @@ M2,2026-12-22,6713f46,all levels,mutant draws coverage and gate-level runs with 
 E6,2026-12-22,68051e9,impairment_engine,whole sign-off run with its memory sampled,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone in 160.8 min at 13 cores; peak 29.5 GB; figures equal to E5
 E6,2026-12-22,68051e9,impairment_slice,whole sign-off run at the release bars,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS with --release in 34.4 min at 6 cores; peak 14.5 GB
 E6,2026-12-22,68051e9,release_scheduler,whole sign-off run at the release bars,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF FAIL with --release on mutants alone (25 of 30 without its own port bench; 26 needed) in 34.1 min at 4 cores; peak 10.8 GB
+E7,2026-12-22,279c9a3,impairment_slice,whole sign-off run at the release bars in make signoff,,,,,,,,,,SIGNOFF PASS with --release in 37 min 29 s at 6 cores; figures held to runs/signoff.csv
+E7,2026-12-22,279c9a3,release_scheduler,whole sign-off run in make signoff,,,,,,,,,,SIGNOFF PASS in 37 min 41 s at 4 cores
+E7,2026-12-22,279c9a3,impairment_slice,whole sign-off run of the changed slice at the release bars in make signoff,,,,,,,,,,SIGNOFF PASS with --release in 46 min 2 s at 5 cores; the top's run started after it and was stopped
