@@ -68,3 +68,7 @@ Not reached: the top's two runs, the IR checks, the scheduler's run at the
 release bars and the hand-off sets. Their memory is E6's measurement, and
 their part of the schedule has been tried only with stand-in commands that
 print a verdict, which checked the order of the phases and the ledger.
+
+The first phase ended at minute 49 of ``make signoff`` (flows 11 min 20 s,
+partitions 37 min 41 s), three minutes later than record E6 expected, so
+the whole run should take about 6 h 15 min.
