@@ -206,7 +206,10 @@ lane_pid=$!
 # It starts once the changed slice's run has ended and its memory fits, which
 # on 47 GB is when the first top has ended: that run holds 17 to 29.5 GB from
 # its tenth minute to its end. The scheduler's run at the release bars starts
-# once the second top holds its memory, and records nothing.
+# once the second top holds its memory, and records nothing. It writes to a
+# folder of its own, and both tops name the plain run's report for their
+# levels check: without that name, the top on the changed slice read the
+# latest run of the scheduler, this failing one (run E8).
 wait "$late_pid" || status=1
 whole_run impairment_engine_eco "$signoff_threads" "$top_gb" 0 "" "$signoff_args" &
 top_eco_pid=$!

@@ -80,12 +80,16 @@ name = "impairment_slice"
 lef = "build/impairment_slice/impairment_slice.lef"
 gds = "build/impairment_slice/final.gds"
 lib = { slow = "build/impairment_slice/impairment_slice_slow.lib", typical = "build/impairment_slice/impairment_slice_typical.lib", fast = "build/impairment_slice/impairment_slice_fast.lib" }
+report = "build/signoff/impairment_slice/report.json"
 
 [[macro]]
 name = "release_scheduler"
 lef = "build/release_scheduler/release_scheduler.lef"
 gds = "build/release_scheduler/final.gds"
 lib = { slow = "build/release_scheduler/release_scheduler_slow.lib", typical = "build/release_scheduler/release_scheduler_typical.lib", fast = "build/release_scheduler/release_scheduler_fast.lib" }
+# The scheduler's plain run, not its run at the release bars, which make
+# signoff writes to a folder of its own beside this run
+report = "build/signoff/release_scheduler/report.json"
 
 # Scan
 [[inserted]]

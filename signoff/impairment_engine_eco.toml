@@ -92,6 +92,9 @@ name = "release_scheduler"
 lef = "build/release_scheduler/release_scheduler.lef"
 gds = "build/release_scheduler/final.gds"
 lib = { slow = "build/release_scheduler/release_scheduler_slow.lib", typical = "build/release_scheduler/release_scheduler_typical.lib", fast = "build/release_scheduler/release_scheduler_fast.lib" }
+# The scheduler's plain run, not its run at the release bars, which make
+# signoff writes to a folder of its own beside this run
+report = "build/signoff/release_scheduler/report.json"
 
 # Scan
 [[inserted]]
