@@ -77,3 +77,5 @@ The records below explain each run that decided something.
      - ``e6-signoff-memory-profile.rst``: time and memory of a top-level run and of each step, the runs at the release bars, and the schedule of ``make signoff``
    * - E7
      - ``e7-make-signoff-rehearsal.rst``: the first phase of the scheduled ``make signoff`` from a clean checkout, stopped once the top's run had started
+   * - E8
+     - ``e8-make-signoff-levels-fault.rst``: ``make signoff`` to its end in 2 h 50 min, with the top after the late change reading the scheduler's run at the release bars

@@ -60,3 +60,8 @@ E6,2026-12-22,68051e9,release_scheduler,whole sign-off run at the release bars,5
 E7,2026-12-22,279c9a3,impairment_slice,whole sign-off run at the release bars in make signoff,,,,,,,,,,SIGNOFF PASS with --release in 37 min 29 s at 6 cores; figures held to runs/signoff.csv
 E7,2026-12-22,279c9a3,release_scheduler,whole sign-off run in make signoff,,,,,,,,,,SIGNOFF PASS in 37 min 41 s at 4 cores
 E7,2026-12-22,279c9a3,impairment_slice,whole sign-off run of the changed slice at the release bars in make signoff,,,,,,,,,,SIGNOFF PASS with --release in 46 min 2 s at 5 cores; the top's run started after it and was stopped
+E8,2026-12-22,6065b85,impairment_slice,whole sign-off run at the release bars in make signoff,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS with --release in 16 min 36 s at 6 cores; 63.2 mW
+E8,2026-12-22,6065b85,release_scheduler,whole sign-off run in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS in 17 min 41 s at 4 cores; at the release bars SIGNOFF FAIL on mutants alone (25 of 30) in 17 min 27 s
+E8,2026-12-22,6065b85,impairment_slice,whole sign-off run of the changed slice at the release bars in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS with --release in 20 min 3 s at 5 cores
+E8,2026-12-22,6065b85,impairment_engine,whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 73 min 30 s at 13 cores; 319.2 mW
+E8,2026-12-22,6065b85,impairment_engine,whole sign-off run on the changed slice in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF FAIL on levels (read the scheduler's run at the release bars) and OPEN on ir in 72 min 51 s; make signoff ended after 2 h 49 min 54 s
