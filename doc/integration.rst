@@ -112,10 +112,16 @@ reports are those of the late change's own configurations
 (``build/signoff/impairment_slice_eco/`` and
 ``build/signoff/impairment_engine_eco/``), and each of them is required.
 
-The ``signoff`` set is the signed-off base design. The ``eco`` set is the
-design after the late change, and it is signed off only when its own sign-off
-configurations pass. Run E5 (commit 623df24) last built the ``signoff`` set,
-and run L3 (commit 16ca594) the ``eco`` set; 40 files each. In either set, a level counts as signed off only where
+Release 1.0 is commit e8f1bb3, and run E9, one ``make signoff`` of that
+commit from a clean checkout, built both sets, 40 files each. The ``eco``
+set, the design after the late change, is the one to integrate; the
+``signoff`` set is the design before it. In both sets the partitions are
+signed off (the slice and the changed slice SIGNOFF PASS at the release
+bars, the scheduler SIGNOFF PASS), and the engine is not: its sign-off run
+reads SIGNOFF OPEN in both, on the sign-off command's IR check alone, which
+``signoff/pending`` lists as a fault of the command with the spread IR
+analysis standing in. Neither set is therefore signed off as a whole. In
+either set, a level counts as signed off only where
 the manifest gives it a PASS verdict. The targets warn, and the manifest
 notes, when a layout is newer than the report of its run or a partition's
 layout is newer than the engine's, because that run may not cover the views

@@ -79,3 +79,5 @@ The records below explain each run that decided something.
      - ``e7-make-signoff-rehearsal.rst``: the first phase of the scheduled ``make signoff`` from a clean checkout, stopped once the top's run had started
    * - E8
      - ``e8-make-signoff-levels-fault.rst``: ``make signoff`` to its end in 2 h 50 min, with the top after the late change reading the scheduler's run at the release bars
+   * - E9
+     - ``e9-release-1.0.rst``: release 1.0, ``make signoff`` from a clean checkout of e8f1bb3 to its end, every step's time and memory, and every figure against the README

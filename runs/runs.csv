@@ -65,3 +65,9 @@ E8,2026-12-22,6065b85,release_scheduler,whole sign-off run in make signoff,56.5,
 E8,2026-12-22,6065b85,impairment_slice,whole sign-off run of the changed slice at the release bars in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS with --release in 20 min 3 s at 5 cores
 E8,2026-12-22,6065b85,impairment_engine,whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 73 min 30 s at 13 cores; 319.2 mW
 E8,2026-12-22,6065b85,impairment_engine,whole sign-off run on the changed slice in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF FAIL on levels (read the scheduler's run at the release bars) and OPEN on ir in 72 min 51 s; make signoff ended after 2 h 49 min 54 s
+E9,2026-12-22,e8f1bb3,impairment_slice,release 1.0: whole sign-off run at the release bars in make signoff,22.6,0,8.2,none,0,36144,55,32145,20.4,SIGNOFF PASS with --release in 18 min 0 s at 6 cores; 63.2 mW; IR 0.37%
+E9,2026-12-22,e8f1bb3,release_scheduler,release 1.0: whole sign-off run in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS in 18 min 6 s at 4 cores; 57.9 mW; IR 0.33%
+E9,2026-12-22,e8f1bb3,impairment_slice,release 1.0: whole sign-off run of the changed slice at the release bars in make signoff,23.7,0,8.2,none,0,36144,55,32326,20.3,SIGNOFF PASS with --release in 21 min 15 s at 5 cores; 181 added; 2 resized; none moved
+E9,2026-12-22,e8f1bb3,impairment_engine,release 1.0: whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 76 min 7 s at 13 cores; 319.2 mW
+E9,2026-12-22,e8f1bb3,impairment_engine,release 1.0: whole sign-off run on the changed slice in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 76 min 47 s at 13 cores; 319.2 mW
+E9,2026-12-22,e8f1bb3,release_scheduler,release 1.0: whole sign-off run at the release bars in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF FAIL with --release on mutants alone (25 of 30 without its own port bench; 26 needed) in 16 min 42 s; make signoff ended after 3 h 12 min 43 s

@@ -1,5 +1,5 @@
 name,figure,value
-impairment_engine,bench_cycles,6677
+impairment_engine,bench_cycles,7008
 impairment_engine,bench_port_gbps,140.8
 impairment_engine,bench_release_latency_cycles,13
 impairment_engine,cell_area_um2,3978.84
@@ -11,12 +11,12 @@ impairment_engine,exceptions,8
 impairment_engine,hold_slack_ns,0.009423
 impairment_engine,max_delays_ns,10.909
 impairment_engine,period_ns,0.909
-impairment_engine,power_mw,320.18
+impairment_engine,power_mw,319.152
 impairment_engine,setup_slack_ns,0.02768
 impairment_engine,synth_cells,14763
 impairment_engine,timed_endpoints,32944
 impairment_engine,wire_length_um,445303
-impairment_engine_eco,bench_cycles,6677
+impairment_engine_eco,bench_cycles,7008
 impairment_engine_eco,bench_port_gbps,140.8
 impairment_engine_eco,bench_release_latency_cycles,13
 impairment_engine_eco,cell_area_um2,3978.84
@@ -28,7 +28,7 @@ impairment_engine_eco,exceptions,8
 impairment_engine_eco,hold_slack_ns,0.009423
 impairment_engine_eco,max_delays_ns,10.909
 impairment_engine_eco,period_ns,0.909
-impairment_engine_eco,power_mw,320.222
+impairment_engine_eco,power_mw,319.192
 impairment_engine_eco,setup_slack_ns,0.02768
 impairment_engine_eco,synth_cells,14763
 impairment_engine_eco,timed_endpoints,32944
@@ -64,7 +64,7 @@ impairment_slice_eco,setup_slack_ns,0.023742
 impairment_slice_eco,synth_cells,19515
 impairment_slice_eco,timed_endpoints,39134
 impairment_slice_eco,wire_length_um,546925
-release_scheduler,bench_cycles,6677
+release_scheduler,bench_cycles,7008
 release_scheduler,bench_port_gbps,140.8
 release_scheduler,bench_release_latency_cycles,13
 release_scheduler,cell_area_um2,3557.42
@@ -74,7 +74,7 @@ release_scheduler,excepted_endpoints,0
 release_scheduler,exceptions,2
 release_scheduler,hold_slack_ns,0.009801
 release_scheduler,period_ns,0.909
-release_scheduler,power_mw,57.8904
+release_scheduler,power_mw,57.8535
 release_scheduler,setup_slack_ns,0.056479
 release_scheduler,synth_cells,17325
 release_scheduler,timed_endpoints,24616
