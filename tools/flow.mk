@@ -135,7 +135,7 @@ build/%/final.odb: build/%/final.stamp
 
 # Abstract and timing views of the routed partition, a session a corner
 build/%/final_views.stamp: stamp-always build/%/final.odb
-	$(call content_stamp,build/$*/final.odb flow/load.tcl flow/final_views.tcl $(call sdc_of,$*),)
+	$(call content_stamp,build/$*/final.odb flow/load.tcl flow/final_views.tcl flow/abstract.tcl $(call sdc_of,$*),)
 
 build/%/final_views.log: build/%/final_views.stamp
 	for corner in SS TT FF; do \

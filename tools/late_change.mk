@@ -90,7 +90,7 @@ LATE_CHANGE_LEVEL_DIRS = impairment_slice=build/eco/impairment_slice
 late_change_top = impairment_engine
 
 build/eco/$(late_change_top)/final_views.log: build/$(late_change_top)/final.odb build/eco/impairment_slice/final_views.log \
-    $(foreach block,$($(late_change_top)_BLOCKS),build/$(block)/final_views.log) flow/load.tcl flow/late_change/top.tcl scripts/same_layout.sh
+    $(foreach block,$($(late_change_top)_BLOCKS),build/$(block)/final_views.log) flow/load.tcl flow/abstract.tcl flow/late_change/top.tcl scripts/same_layout.sh
 	@mkdir -p build/eco/$(late_change_top)
 	for corner in SS TT FF; do \
 	    MODULE=$(late_change_top) MACROS='$($(late_change_top)_MACROS)' BLOCKS='$($(late_change_top)_BLOCKS)' SDC=$(call sdc_of,$(late_change_top)) \
