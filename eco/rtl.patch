@@ -1,6 +1,6 @@
 --- a/rtl/slice_control.v
 +++ b/rtl/slice_control.v
-@@ -149,6 +149,7 @@
+@@ -150,6 +150,7 @@
      wire         draw_ready;
      wire         draw_hold;
      wire [114:0] draw_profile;
@@ -8,7 +8,7 @@
      wire         draw_oversize;
      wire         draw_start = draw_ready && !draw_hold;
      wire         result_valid;
-@@ -176,6 +177,7 @@
+@@ -179,6 +180,7 @@
          .draw_start    (draw_start),
          .draw_ready    (draw_ready),
          .draw_profile  (draw_profile),
@@ -16,7 +16,7 @@
          .draw_oversize (draw_oversize),
          .result_valid  (result_valid),
          .result        (result),
-@@ -237,14 +239,17 @@
+@@ -240,14 +242,17 @@
      );
  
      // Draw, scale the jitter, form the offset
@@ -36,7 +36,7 @@
          .gen0          (gen0),
          .gen1          (gen1),
          .gen2_low      (gen2[15:0]),
-@@ -321,6 +326,11 @@
+@@ -324,6 +329,11 @@
      );
  
      // Registers and counters
@@ -50,7 +50,7 @@
          .rst_n            (rst_n),
 --- a/rtl/slice_control_queue.v
 +++ b/rtl/slice_control_queue.v
-@@ -17,6 +17,7 @@
+@@ -20,6 +20,7 @@
      input  wire         draw_start,
      output wire         draw_ready,
      output wire [114:0] draw_profile,
@@ -58,12 +58,12 @@
      output wire         draw_oversize,
  
      input  wire         result_valid,
-@@ -105,6 +106,7 @@
-     // Draw port
-     assign draw_ready = (draw_pointer != load_pointer) && (draw_pointer != done_pointer);
+@@ -120,6 +121,7 @@
+     // which come back only as tx sends.
+     assign draw_ready = (draw_pointer != load_pointer) && (draw_pointer != last_pointer);
      assign draw_profile = entry_profile[draw_pointer[2:0]][114:0];
 +    assign draw_spare = entry_profile[draw_pointer[2:0]][126:115];
-     assign draw_oversize = entry_done[draw_pointer[2:0]][23];
+     assign draw_oversize = entry_oversize[draw_pointer[2:0]];
  
      // Issue port
 --- a/rtl/slice_decision_issue.v

@@ -89,8 +89,12 @@ module impairment_engine (
 
     wire         cfg_clk;
     wire [5:0]   core_reset_n;
+    wire         core_reset_next_n;
     wire         top_reset_n;
     wire         cfg_reset_n;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         cfg_reset_next_n;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [63:0]  timebase;
 
     wire         request;
@@ -159,19 +163,21 @@ module impairment_engine (
 
     // Resets, slices 0 to 3, scheduler, top
     top_reset_tree #(.OUTPUTS(6)) u_core_reset (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_reset_n)
+        .clk          (clk),
+        .reset_in_n   (rst_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (core_reset_n),
+        .reset_next_n (core_reset_next_n)
     );
 
     assign top_reset_n = core_reset_n[5];
 
     top_reset_tree #(.OUTPUTS(1)) u_cfg_reset (
-        .clk         (cfg_clk),
-        .reset_in_n  (cfg_rst_n),
-        .test_mode   (test_mode),
-        .reset_out_n (cfg_reset_n)
+        .clk          (cfg_clk),
+        .reset_in_n   (cfg_rst_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (cfg_reset_n),
+        .reset_next_n (cfg_reset_next_n)
     );
 
     top_timebase u_timebase (
@@ -185,6 +191,7 @@ module impairment_engine (
         .cfg_clk        (cfg_clk),
         .reset_n        (cfg_reset_n),
         .core_active    (top_reset_n),
+        .core_active_next (core_reset_next_n),
         .timebase       (timebase),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),

@@ -88,6 +88,7 @@ module impairment_slice #(
     wire [13:0] discard_length;
     wire        discard_ready;
     wire        rx_packet_event;
+    wire        rx_packet_oversize;
     wire        tx_packet_event;
     wire [9:0]  free_cells;
 
@@ -115,6 +116,7 @@ module impairment_slice #(
         .first_valid     (first_valid),
         .first_flow      (first_flow),
         .rx_packet_event (rx_packet_event),
+        .rx_packet_oversize (rx_packet_oversize),
         .head_valid      (head_valid),
         .head_data       (head_data),
         .head_last       (head_last),
@@ -211,17 +213,27 @@ module impairment_slice #(
     // Buffer
     wire         read_valid;
     wire [511:0] read_data;
+    wire         record_access;
+    wire         record_write;
+    wire [8:0]   record_cell;
+    wire [22:0]  record_wdata;
+    wire [22:0]  record_rdata;
 
     slice_buffer u_buffer (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .phase_odd   (phase_odd),
-        .write_valid (write_valid),
-        .write_cell  (write_cell),
-        .write_data  (write_data),
-        .read_valid  (read_valid),
-        .read_cell   (read_cell),
-        .read_data   (read_data)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .phase_odd     (phase_odd),
+        .write_valid   (write_valid),
+        .write_cell    (write_cell),
+        .write_data    (write_data),
+        .read_valid    (read_valid),
+        .read_cell     (read_cell),
+        .read_data     (read_data),
+        .record_access (record_access),
+        .record_write  (record_write),
+        .record_cell   (record_cell),
+        .record_wdata  (record_wdata),
+        .record_rdata  (record_rdata)
     );
 
     // Grants, reader and egress
@@ -323,6 +335,12 @@ module impairment_slice #(
         .link_grant     (discard_link_grant),
         .link_low       (link_low),
         .link_high      (link_high),
+        .buffer_busy    (read_valid),
+        .record_access  (record_access),
+        .record_write   (record_write),
+        .record_cell    (record_cell),
+        .record_wdata   (record_wdata),
+        .record_rdata   (record_rdata),
         .free_valid     (discard_free_valid),
         .free_cell      (discard_free_cell)
     );
@@ -337,6 +355,7 @@ module impairment_slice #(
         .first_valid       (first_valid),
         .first_flow        (first_flow),
         .packet_room       (packet_room),
+        .rx_packet_oversize (rx_packet_oversize),
         .done_valid        (done_valid),
         .done_cell         (done_cell),
         .done_length       (done_length),

@@ -47,7 +47,7 @@ module slice_decision_issue (
     localparam [30:0] LEAD = 31'd6;
 
     reg [3:0] fifo_credits;
-    reg [1:0] discard_room;
+    reg [2:0] discard_room;
     reg       fifo_credit_in;
     reg       entry_credit_in;
 
@@ -56,7 +56,7 @@ module slice_decision_issue (
     wire head_lossable = head_result[11] | head_result[12];
     wire fifo_ok = head_duplicate ? (fifo_credits >= 4'd2) : (fifo_credits != 4'd0);
     wire entry_ok = head_duplicate ? (entry_credits >= 10'd2) : (entry_credits != 10'd0);
-    wire discard_ok = discard_room != 2'd0;
+    wire discard_ok = discard_room != 3'd0;
     wire send_ok = fifo_ok && entry_ok && (discard_ok || !head_lossable);
     wire start = head_ready && (phase == 2'd3) && (head_oversize ? discard_ok : send_ok);
 
@@ -336,11 +336,14 @@ module slice_decision_issue (
         end
     end
 
-    // Discard queue of two, with a place reserved by every packet that may end there
-    reg [22:0] discard_entry [0:1];
-    reg        discard_write_pointer;
-    reg        discard_read_pointer;
-    reg [1:0]  discard_count;
+    // Discard queue of four, with a place reserved by every packet that may end
+    // there. Two places cover the packets in the pipeline, and two more the odd
+    // cycles in which the reader keeps the discard path off the buffer.
+    reg [22:0] discard_entry [0:3];
+    reg [1:0]  discard_write_pointer;
+    reg [1:0]  discard_read_pointer;
+    reg [2:0]  discard_count;
+    integer    discard_index;
 
     wire discard_take = discard_valid && discard_ready;
     wire discard_reserve = start && (head_oversize || head_lossable);
@@ -348,26 +351,27 @@ module slice_decision_issue (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            discard_room <= 2'd2;
-            discard_count <= 2'd0;
-            discard_write_pointer <= 1'b0;
-            discard_read_pointer <= 1'b0;
-            discard_entry[0] <= 23'd0;
-            discard_entry[1] <= 23'd0;
+            discard_room <= 3'd4;
+            discard_count <= 3'd0;
+            discard_write_pointer <= 2'd0;
+            discard_read_pointer <= 2'd0;
+            for (discard_index = 0; discard_index < 4; discard_index = discard_index + 1) begin
+                discard_entry[discard_index] <= 23'd0;
+            end
         end else begin
-            discard_room <= discard_room - {1'b0, discard_reserve} + {1'b0, discard_release} + {1'b0, discard_take};
-            discard_count <= discard_count + {1'b0, c4_discard} - {1'b0, discard_take};
+            discard_room <= discard_room - {2'd0, discard_reserve} + {2'd0, discard_release} + {2'd0, discard_take};
+            discard_count <= discard_count + {2'd0, c4_discard} - {2'd0, discard_take};
             if (c4_discard) begin
                 discard_entry[discard_write_pointer] <= {c4_length, c4_cell};
-                discard_write_pointer <= !discard_write_pointer;
+                discard_write_pointer <= discard_write_pointer + 2'd1;
             end
             if (discard_take) begin
-                discard_read_pointer <= !discard_read_pointer;
+                discard_read_pointer <= discard_read_pointer + 2'd1;
             end
         end
     end
 
-    assign discard_valid = discard_count != 2'd0;
+    assign discard_valid = discard_count != 3'd0;
     assign discard_cell = discard_entry[discard_read_pointer][8:0];
     assign discard_length = discard_entry[discard_read_pointer][22:9];
 

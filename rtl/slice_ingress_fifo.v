@@ -17,6 +17,7 @@ module slice_ingress_fifo #(
     output wire         first_valid,
     output wire [7:0]   first_flow,
     output wire         rx_packet_event,
+    output wire         rx_packet_oversize,
     output wire         head_valid,
     output wire [127:0] head_data,
     output reg          head_last,
@@ -86,6 +87,24 @@ module slice_ingress_fifo #(
     assign first_valid = push & beat_first;
     assign first_flow = beat_id;
     assign rx_packet_event = push & beat_last;
+
+    // Count the beats of the packet as the writer does
+    reg [10:0] beat_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_index <= 11'd0;
+        end else if (push) begin
+            if (beat_last) begin
+                beat_index <= 11'd0;
+            end else if (~beat_index[10]) begin
+                beat_index <= beat_index + 11'd1;
+            end
+        end
+    end
+
+    // Decide oversize by the writer's rule, ahead of its done record
+    assign rx_packet_oversize = beat_index[10] | ((beat_index == 11'd1023) & keep_bytes[4]);
 
     assign head_valid = count != 5'd0;
     assign head_data = entry_data[read_index];

@@ -4,6 +4,7 @@ module top_config_slave (
     input  wire        cfg_clk,
     input  wire        reset_n,
     input  wire        core_active,
+    input  wire        core_active_next,
     input  wire [63:0] timebase,
 
     input  wire [15:0] s_axil_awaddr,
@@ -54,9 +55,16 @@ module top_config_slave (
 
     // Accept one access at a time, never while the core domain is in reset
     // or while the master still waits on an answer from before a reset.
+    // core_active_next shows a core reset one clk edge before core_active, so
+    // READY is low from the edge at which the reset takes effect, even where
+    // that edge falls between two cfg_clk edges.
     wire idle = !s_axil_awready && !s_axil_arready && !request && !s_axil_bvalid && !s_axil_rvalid;
-    wire can_accept = idle && core_active && master_idle;
+    wire can_accept = idle && core_active && core_active_next && master_idle;
     wire write_arrived = s_axil_awvalid || s_axil_wvalid;
+
+    // Take an access only where VALID and READY are both high
+    wire write_taken = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+    wire read_taken = s_axil_arvalid && s_axil_arready;
 
     // Read the engine registers
     reg [31:0] engine_rdata;
@@ -96,10 +104,12 @@ module top_config_slave (
                 s_axil_arready <= 1'b1;
             end
 
-            // Take a write
+            // Take a write, or withdraw READY from valids that a reset dropped
             if (s_axil_awready) begin
                 s_axil_awready <= 1'b0;
                 s_axil_wready <= 1'b0;
+            end
+            if (write_taken) begin
                 if (!write_mapped) begin
                     s_axil_bvalid <= 1'b1;
                     s_axil_bresp <= DECERR;
@@ -118,9 +128,11 @@ module top_config_slave (
                 end
             end
 
-            // Take a read
+            // Take a read, or withdraw READY
             if (s_axil_arready) begin
                 s_axil_arready <= 1'b0;
+            end
+            if (read_taken) begin
                 if (!read_mapped) begin
                     s_axil_rvalid <= 1'b1;
                     s_axil_rresp <= DECERR;

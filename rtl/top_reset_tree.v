@@ -6,7 +6,8 @@ module top_reset_tree #(
     input  wire               clk,
     input  wire               reset_in_n,
     input  wire               test_mode,
-    output wire [OUTPUTS-1:0] reset_out_n
+    output wire [OUTPUTS-1:0] reset_out_n,
+    output wire               reset_next_n
 );
 
     wire               synchronized_n;
@@ -30,5 +31,8 @@ module top_reset_tree #(
     end
 
     assign reset_out_n = distribution_n;
+
+    // Show the reset one edge ahead of the outputs
+    assign reset_next_n = stage_2_n;
 
 endmodule
