@@ -68,13 +68,13 @@
     "plusargs": [
       "+test=workload",
       "+test=fates",
-      "+test=backpressure",
+      "+test=backpressure,held_write",
       "+test=zero_profile",
       "+test=far",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset,core_reset_ready",
+      "+test=cfg_reset,cfg_reset_valids",
       "+test=config",
-      "+test=limits",
+      "+test=limits,dropped",
       "+test=slot_lists",
       "+test=wrap",
       "+test=far_held"

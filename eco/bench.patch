@@ -1,6 +1,6 @@
 --- a/tb/impairment_engine_tb.sv
 +++ b/tb/impairment_engine_tb.sv
-@@ -164,9 +164,6 @@
+@@ -173,9 +173,6 @@
    bit           profile_pending[4][256];
    logic [7:0]   index_shadow[4] = '{default: '0};
    logic [31:0]  data_shadow[4][4];
@@ -10,7 +10,7 @@
    bit           seed_window[4][3];
    int           seed_window_count[4][3];
    logic [31:0]  seed_load_value[4][3];
-@@ -212,6 +209,8 @@
+@@ -221,6 +218,8 @@
    nie_packet    pair_reference[4][$];
    int           edge_checked[4] = '{default: 0};
    int           core_reset_edges = 0;
@@ -19,7 +19,7 @@
  
    // Slave outputs as the last cfg_clk edge sampled them
    logic         edge_awready = 0;
-@@ -346,8 +345,6 @@
+@@ -355,8 +354,6 @@
        end
        model[p].reset();
        index_shadow[p] = 0;
@@ -28,7 +28,7 @@
        for (int i = 0; i < 3; i++) begin
          seed_window[p][i] = 0;
          seed_window_count[p][i] = 0;
-@@ -387,8 +384,6 @@
+@@ -396,8 +393,6 @@
    // Decide a packet at its last beat
    function automatic void decide(int p, nie_packet pkt);
      draws_t d;
@@ -37,7 +37,7 @@
      longint issue_low;
      longint issue_high;
      fate_t merged;
-@@ -406,17 +401,11 @@
+@@ -415,17 +410,11 @@
      for (int i = 0; i < 3; i++) if (seed_window[p][i]) seed_window_count[p][i]++;
      d = m.draw();
      pkt.uniform_draw = d.uniform;
@@ -56,7 +56,7 @@
        if (!pkt.fate[c].lost) pkt.fate[c] = m.place(pkt.flow, pkt.fate[c], pkt.arrival_slot, issue_low, issue_high);
      end
      if (pkt.profiles == 2 && (pkt.fate[0].lost != pkt.fate[1].lost ||
-@@ -642,7 +631,7 @@
+@@ -651,7 +640,7 @@
        return;
      end
  
@@ -65,7 +65,7 @@
      while (flow_open[p][pkt.flow].size() > 0) begin
        nie_packet head;
        head = flow_open[p][pkt.flow][0];
-@@ -653,8 +642,13 @@
+@@ -662,8 +651,13 @@
        nie_packet earlier;
        earlier = flow_open[p][pkt.flow][i];
        if (earlier.seq >= pkt.seq) break;
@@ -80,7 +80,7 @@
      end
  
      // Release slot and latency
-@@ -861,10 +855,6 @@
+@@ -870,10 +864,6 @@
      p = addr[15:12] - 1;
      case (addr[11:0])
        SEED0, SEED0 + 4, SEED0 + 8: seed_window[p][(addr[11:0] - SEED0) / 4] <= 1;
@@ -91,7 +91,7 @@
        PROFILE_CMD: if (data == 1) begin
          profile_new[p][index_shadow[p]] <= {data_shadow[p][3], data_shadow[p][2], data_shadow[p][1], data_shadow[p][0]};
          profile_pending[p][index_shadow[p]] <= 1;
-@@ -885,10 +875,6 @@
+@@ -894,10 +884,6 @@
          seed_load_value[p][i] <= data;
          seed_load_serial[p][i] <= seed_load_serial[p][i] + 1;
        end
@@ -102,7 +102,7 @@
        PROFILE_INDEX: index_shadow[p] = data[7:0];
        PROFILE_DATA0, PROFILE_DATA0 + 4, PROFILE_DATA0 + 8, PROFILE_DATA0 + 12:
          data_shadow[p][(addr[11:0] - PROFILE_DATA0) / 4] = data;
-@@ -1444,11 +1430,11 @@
+@@ -1470,11 +1456,11 @@
        write_profile(p, 10, make_profile(.delay(20), .good_to_bad(8000), .bad_to_good(16000),
                                          .loss_good(2000), .loss_bad(40000)));
        write_profile(p, 11, make_profile(.delay(15), .jitter(10), .duplicate_prob(20000)));
@@ -116,7 +116,7 @@
        write_profile(p, 15, make_profile(.delay(12), .jitter(20), .duplicate_prob(32768)));
      end
    endtask
-@@ -1769,6 +1755,7 @@
+@@ -1795,6 +1781,7 @@
      burst_traffic(30);
      finish_checks();
      jitter_phases();
@@ -124,7 +124,7 @@
    endtask
  
    task automatic run_backpressure();
-@@ -2399,7 +2386,7 @@
+@@ -2425,7 +2412,7 @@
      for (int p = 0; p < 4; p++) begin
        write_profile(p, 40, make_profile(.delay(30)));
        write_profile(p, 41, make_profile(.delay(12)));
@@ -133,7 +133,7 @@
      end
      for (int p = 0; p < 4; p++) write_ok(slice_address(p, REORDER_DELAY), 20);
      for (int p = 0; p < 4; p++)
-@@ -2445,6 +2432,8 @@
+@@ -2471,6 +2458,8 @@
      if (rx_tready[0] !== 1'b0) fail("rx0_tready high while the port is disabled and idle");
      write_ok(slice_address(0, CTRL), 1);
      seed_write_backlog(0);
@@ -142,7 +142,7 @@
      finish_checks();
    endtask
  
-@@ -2489,6 +2478,7 @@
+@@ -2515,6 +2504,7 @@
          pkt.empty_last = 1;
        end
      finish_checks();
@@ -150,7 +150,7 @@
    endtask
  
    task automatic run_slot_lists();
-@@ -2882,6 +2872,221 @@
+@@ -3342,6 +3332,221 @@
      end
    endtask
  

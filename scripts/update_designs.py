@@ -32,7 +32,8 @@ extra = sorted(path for path in glob.glob("tb/*.sv") if path not in benches)
 benches = [path for path in extra if path.endswith("_pkg.sv")] + benches + [path for path in extra if not path.endswith("_pkg.sv")]
 models = [path for path in listed if path.startswith("model/") and os.path.exists(path)] + [path for path in models if path not in listed]
 plusargs = ["+test=" + name for name in
-            "workload fates backpressure zero_profile far core_reset cfg_reset config limits slot_lists wrap far_held".split()]
+            "workload fates backpressure,held_write zero_profile far core_reset,core_reset_ready "
+            "cfg_reset,cfg_reset_valids config limits,dropped slot_lists wrap far_held".split()]
 top_macros = ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "impairment_slice", "release_scheduler"]
 
 def design(top, files, bench_files, reset, macros, instance=None, more_resets=None):

@@ -23,9 +23,15 @@ module impairment_engine_tb;
   // The documents bound the issue slot only from below. A descriptor is taken to issue within
   // 32 cycles of its last beat while its port holds credits, and a slot is exact only beyond that.
   localparam int ISSUE_MAX_CYCLES = 32;
+  // The slice control section gives done_valid 5 to 8 cycles after the last beat and the descriptor 12 to 15
+  // cycles after done_valid, so a dropped packet ahead must not move a descriptor past 23 cycles.
+  localparam int DESCRIPTOR_MAX_CYCLES = 23;
   localparam int LATENCY_LIMIT = 16;
   localparam int AXI_TIMEOUT = 4000;
   localparam int CFG_RESET_CYCLES = 16;
+  // The documents give no answer time for a register access, so an access to a held port is allowed 200 cycles,
+  // several times what an idle port takes.
+  localparam int HELD_ANSWER_CYCLES = 200;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
   localparam int DECERR = 3;
@@ -139,6 +145,9 @@ module impairment_engine_tb;
   longint cycle_count = 0;
   longint edge_index = -1;
   longint watchdog_cycles = 200000;
+  longint run_start_cycle = 0;
+  string  test_list = "workload";
+  int     list_start = 0;
 
   nie_port_model model[4];
   nie_axi_request write_requests[$];
@@ -286,7 +295,7 @@ module impairment_engine_tb;
 
   // Stop a run that hangs
   always @(posedge clk) begin
-    if (cycle_count >= watchdog_cycles) begin
+    if (cycle_count - run_start_cycle >= watchdog_cycles) begin
       $display("ERROR %s: watchdog expired after %0d cycles", test_name, cycle_count);
       $display("BENCH FAIL");
       $fatal(1, "watchdog");
@@ -1252,6 +1261,23 @@ module impairment_engine_tb;
   // Sequences used by several runs
   function automatic void set_bench_seed(logic [31:0] seed);
     traffic_random = seed;
+  endfunction
+
+  // Return the bench's own settings to their defaults before the next test of a run
+  function automatic void clear_bench();
+    for (int p = 0; p < 4; p++) begin
+      tx_mode[p] = 0;
+      tx_ready_percent[p] = 100;
+      rx_bubble_percent[p] = 0;
+      issue_bound[p] = 1;
+      expect_late[p] = 0;
+      expect_far[p] = -1;
+      stalled[p].delete();
+    end
+    hold_bready = 0;
+    hold_rready = 0;
+    reset_on_handshake = 0;
+    first_access = null;
   endfunction
 
   // Present a write's address and data some cfg_clk edges apart, with or without a read of the same address
@@ -2814,6 +2840,440 @@ module impairment_engine_tb;
     if (copy_splits[3] == 0) fail("port 3: no late copy of a duplicate left in the slot after its original");
   endtask
 
+  // Check each kept packet of a run against max(A + offset, I + F), with I no later than the slot of its
+  // last beat plus the issue time and the flow's order clamp
+  task automatic check_release_bound(nie_packet kept[$], int delay, string what);
+    longint clamp;
+    longint slot;
+    longint worst;
+    int late;
+    clamp = 0;
+    worst = -1000;
+    late = 0;
+    foreach (kept[i]) begin
+      nie_packet pkt;
+      pkt = kept[i];
+      slot = later_of(later_of(pkt.arrival_slot + delay, slot_of(pkt.last_time + DESCRIPTOR_MAX_CYCLES) + LEAD_SLOTS),
+                      clamp);
+      clamp = slot;
+      if (pkt.copies_seen == 0) begin
+        fail($sformatf("%s: port %0d seq %0d never left", what, pkt.port, pkt.seq));
+        continue;
+      end
+      if (pkt.egress_time - 4 * slot > worst) worst = pkt.egress_time - 4 * slot;
+      if (pkt.egress_time > 4 * slot + LATENCY_LIMIT) begin
+        late++;
+        if (late <= 3)
+          fail($sformatf("%s: port %0d seq %0d (last beat at %0d) left at %0d, %0d cycles after slot %0d starts", what,
+                         pkt.port, pkt.seq, pkt.last_time, pkt.egress_time, pkt.egress_time - 4 * slot, slot));
+      end
+    end
+    progress($sformatf("%s: %0d of %0d kept packets late, first beat at most %0d cycles after its slot", what, late,
+                       kept.size(), worst));
+    if (late > 3) fail($sformatf("%s: %0d kept packets left over %0d cycles after their slots", what, late,
+                                 LATENCY_LIMIT));
+  endtask
+
+  // Wait for a falling edge at which the given timebase will be presented at the next rising edge
+  task automatic wait_timebase(longint timebase);
+    while (edge_index - 4 < timebase - 1) @(negedge clk);
+  endtask
+
+  // Send a dropped packet, then 300 short packets at line rate with every eighth one of a lossless flow
+  task automatic dropped_then_line_rate(int p, int length, string what);
+    nie_packet kept[$];
+    longint stalls;
+    progress($sformatf("port %0d: %s of %0d bytes, then 300 packets of 64 bytes", p, what, length));
+    wait_timebase(4 * (slot_now() + 2));
+    stalls = rx_stall_cycles[p];
+    void'(send(p, 1, length));
+    for (int n = 0; n < 300; n++) begin
+      if (n % 8 == 7) kept.push_back(send(p, 5, 64));
+      else void'(send(p, 1, 64));
+    end
+    wait_ingress();
+    if (rx_stall_cycles[p] != stalls)
+      fail($sformatf("port %0d: rx_tready low for %0d cycles behind the %s", p, rx_stall_cycles[p] - stalls, what));
+    drain();
+    check_release_bound(kept, 40, $sformatf("port %0d behind the %s", p, what));
+  endtask
+
+  // Replay on port 0 a lost 16000-byte packet and three lost empty ones ahead of a 58-byte packet, from
+  // timebase 604 or the first later time in the same slot phase
+  task automatic replay_dropped();
+    nie_packet probe;
+    nie_packet lost[$];
+    nie_packet kept[$];
+    longint start;
+    start = (edge_index - 4 < 600) ? 604 : 4 * (slot_now() + 2);
+    progress($sformatf("port 0: a lost packet of 16000 bytes and three of 0 bytes from timebase %0d", start));
+    wait_timebase(start);
+    lost.push_back(send(0, 1, 16000));
+    for (int n = 0; n < 3; n++) lost.push_back(send(0, 1, 0));
+    probe = send(0, 3, 58);
+    drain();
+    progress($sformatf("port 0: 58-byte packet in at %0d..%0d, out at %0d", probe.first_time, probe.last_time,
+                       probe.egress_time));
+    if (lost[0].first_time != start) fail($sformatf("16000-byte packet started at %0d, not %0d", lost[0].first_time, start));
+    foreach (lost[i])
+      if (!lost[i].fate[0].lost) fail($sformatf("port 0 seq %0d of the lost flow not lost", lost[i].seq));
+    if (probe.copies_seen == 0 || probe.egress_time > start + 1096)
+      fail($sformatf("58-byte packet left at %0d, later than %0d", probe.egress_time, start + 1096));
+    kept.push_back(probe);
+    check_release_bound(kept, 18, "port 0 behind 16000 lost bytes");
+  endtask
+
+  task automatic run_dropped();
+    watchdog_cycles = 40000;
+    bring_up();
+
+    // Lost flow, short-delay flow and lossless flow, port 0 first so that the replay starts in time
+    for (int p = 0; p < 4; p++) begin
+      write_profile(p, 1, make_profile(.delay(30), .loss_good(16'hFFFF), .loss_bad(16'hFFFF)));
+      write_profile(p, 3, make_profile(.delay(18)));
+      if (p == 0) replay_dropped();
+      write_profile(p, 5, make_profile(.delay(40)));
+    end
+
+    // Sweep the dropped packet over the ports
+    dropped_then_line_rate(1, MAX_LENGTH, "lost packet");
+    dropped_then_line_rate(2, MAX_LENGTH + 1, "oversize packet");
+    dropped_then_line_rate(3, 20384, "oversize packet");
+    dropped_then_line_rate(0, 18384, "oversize packet");
+    finish_checks();
+  endtask
+
+  // Hold egress of port p and send flow 1 until rx_tready has stayed low for 500 cycles within a packet
+  task automatic fill_held_port(int p);
+    int low_cycles;
+    int waited;
+    tx_mode[p] = 2;
+    issue_bound[p] = 0;
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 500) begin
+      if (rx_queue[p].size() == 0) void'(send(p, 1, random_range(65, 80)));
+      @(negedge clk);
+      if (rx_tvalid[p] && rx_tready[p] === 1'b0 && rx_beat[p] > 0) low_cycles++;
+      else low_cycles = 0;
+      if (++waited > 20000) begin
+        fail($sformatf("port %0d: rx_tready not held low within a packet with egress held", p));
+        break;
+      end
+    end
+    progress($sformatf("port %0d: rx_tready low for %0d cycles within a packet, %0d packets received", p, low_cycles,
+                       rx_count[p]));
+
+    // Drop the packet queued behind, which has not started, so that only the held one ends during a write
+    rx_queue[p].delete();
+  endtask
+
+  // Wait up to the bound for a request's answer
+  task automatic wait_answer(nie_axi_request req, longint from, int p, string what);
+    while (!req.done && cycle_count < from + HELD_ANSWER_CYCLES + 8) clocks(1);
+    if (!req.done || req.response_cycle < 0 || req.response_cycle - from > HELD_ANSWER_CYCLES)
+      fail($sformatf("%s not answered within %0d cycles with port %0d held", what, HELD_ANSWER_CYCLES, p));
+    else
+      progress($sformatf("%s answered in %0d cycles, response %0d", what, req.response_cycle - from, req.response));
+  endtask
+
+  // Release the port's egress so that a hung request can finish
+  task automatic release_and_finish(nie_axi_request req, int p, string what);
+    tx_mode[p] = 0;
+    while (!req.done) clocks(1);
+    if (req.response != OKAY && req.response != ABORTED) fail($sformatf("%s: response %0d", what, req.response));
+  endtask
+
+  // Write an ordered register of a held port, then read ENGINE_ID behind it
+  task automatic ordered_write_held(int p, logic [11:0] offset, logic [31:0] value, string name);
+    nie_axi_request write_request;
+    nie_axi_request read_request;
+    logic [15:0] address;
+    fill_held_port(p);
+    progress($sformatf("port %0d: writing %s %h with egress held, then reading ENGINE_ID", p, name, value));
+    address = slice_address(p, offset);
+    write_request = new(address, value, 1);
+    read_request = new(16'h0000, 0);
+    write_requests.push_back(write_request);
+    while (write_request.issued_cycle < 0) clocks(1);
+    read_requests.push_back(read_request);
+    while (read_request.issued_cycle < 0) clocks(1);
+    wait_answer(write_request, write_request.issued_cycle, p, $sformatf("%s write", name));
+    wait_answer(read_request, read_request.issued_cycle, p, "ENGINE_ID read");
+    release_and_finish(write_request, p, $sformatf("%s write", name));
+    release_and_finish(read_request, p, "ENGINE_ID read");
+    if (write_request.response != OKAY) fail($sformatf("%s write to held port %0d: response %0d", name, p,
+                                                       write_request.response));
+    if (read_request.response != OKAY || read_request.data !== 32'h4E49_4501)
+      fail($sformatf("ENGINE_ID behind a write to held port %0d: response %0d data %h", p, read_request.response,
+                     read_request.data));
+  endtask
+
+  task automatic run_held_write();
+    nie_axi_request write_request;
+    nie_axi_request read_request;
+    logic [31:0] new_seed;
+    logic [15:0] address;
+    watchdog_cycles = 60000;
+    bring_up();
+    set_bench_seed(32'h4E1D_0001);
+    for (int p = 0; p < 4; p++) begin
+      write_profile(p, 1, make_profile(.delay(500)));
+      write_profile(p, 2, make_profile(.delay(4), .loss_good(32768)));
+    end
+
+    // SEED0, then packets whose loss follows G0 after the response
+    new_seed = distinct_seed(model[0].generator[0], 12);
+    seed_window_count[0][0] = 0;
+    ordered_write_held(0, SEED0, new_seed, "SEED0");
+    wait_ingress();
+    check_generators(0);
+    for (int n = 0; n < 40; n++) void'(send(0, 2, 16, 4));
+    issue_bound[0] = 1;
+
+    // REORDER_DELAY on another port
+    ordered_write_held(1, REORDER_DELAY, 77, "REORDER_DELAY");
+    issue_bound[1] = 1;
+    expect_read(slice_address(1, REORDER_DELAY), 77, "slice 1 REORDER_DELAY", 32'h1FF);
+
+    // SEED1 cut by a configuration reset at its handshake, then ENGINE_ID
+    fill_held_port(2);
+    progress("port 2: SEED1 write with egress held, cut by cfg_rst_n at its handshake");
+    first_access = null;
+    reset_hold_cycles = CFG_RESET_CYCLES;
+    reset_on_handshake = 2;
+    address = slice_address(2, SEED0 + 4);
+    write_request = new(address, 32'h0DD5_EED1, 1);
+    write_requests.push_back(write_request);
+    while (!write_request.done) clocks(1);
+    if (write_request.response != ABORTED)
+      fail($sformatf("SEED1 write cut by cfg_rst_n: response %0d", write_request.response));
+    while (cfg_rst_n !== 1'b1) clocks(1);
+    read_request = new(16'h0000, 0);
+    read_requests.push_back(read_request);
+    wait_answer(read_request, reset_release_cycle, 2, "ENGINE_ID read, counted from the cfg_rst_n release,");
+    release_and_finish(read_request, 2, "ENGINE_ID read after cfg_rst_n");
+    if (read_request.response != OKAY || read_request.data !== 32'h4E49_4501)
+      fail($sformatf("ENGINE_ID after cfg_rst_n: response %0d data %h", read_request.response, read_request.data));
+    issue_bound[2] = 1;
+    drain();
+    write_seed(2, 1, 32'h0DD5_EED1);
+    finish_checks();
+  endtask
+
+  // Offer an access until the slave raises its ready, then assert cfg_rst_n before the next cfg_clk edge while
+  // the valids fall and the lines take another address and value. Nothing was transferred, so nothing may answer.
+  task automatic cut_before_handshake(bit write, logic [15:0] stray_address, logic [31:0] stray_data, real delay_ns,
+                                      int hold_cycles, string what);
+    int waits;
+    bit answered;
+    longint raised;
+    @(negedge clk);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+      fail($sformatf("%s: ready high before the access is offered", what));
+    if (write) begin
+      s_axil_awaddr = slice_address(0, PROFILE_DATA0);
+      s_axil_wdata = 32'h0DA7_A000;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1;
+      s_axil_wvalid = 1;
+    end else begin
+      s_axil_araddr = slice_address(0, PROFILE_DATA0);
+      s_axil_arvalid = 1;
+    end
+
+    // Find the edge that raises the ready
+    waits = 0;
+    do begin
+      @(posedge clk);
+      #0.1;
+      if (++waits > 100) begin
+        fail($sformatf("%s: ready never raised", what));
+        break;
+      end
+    end while (write ? !(s_axil_awready === 1'b1 && s_axil_wready === 1'b1) : s_axil_arready !== 1'b1);
+    raised = cycle_count;
+
+    // Reset the master, which drops its valids and drives other lines
+    #(delay_ns);
+    cfg_rst_n = 0;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_awaddr = stray_address;
+    s_axil_wdata = stray_data;
+    s_axil_araddr = stray_address;
+
+    // Look for a response from the reset until well after the slave leaves it
+    answered = 0;
+    fork
+      begin
+        #(hold_cycles * period_ns);
+        cfg_rst_n = 1;
+      end
+      repeat (hold_cycles + 60) begin
+        @(negedge clk);
+        if (!answered && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)) begin
+          fail($sformatf("%s: %s response %0d %0d cycles after the ready, for a transfer that never took place", what,
+                         (s_axil_bvalid !== 1'b0) ? "write" : "read",
+                         (s_axil_bvalid !== 1'b0) ? s_axil_bresp : s_axil_rresp, cycle_count - raised));
+          answered = 1;
+        end
+      end
+    join
+  endtask
+
+  task automatic run_cfg_reset_valids();
+    logic [15:0] stray[2];
+    real delays[4] = '{0.0, 0.3, 0.7, 1.2};
+    int attempt;
+    watchdog_cycles = 30000;
+    bring_up();
+    stray = '{slice_address(1, REORDER_DELAY), 16'h6000};
+    attempt = 0;
+    for (int kind = 0; kind < 4; kind++)
+      foreach (delays[d]) begin
+        string what;
+        logic [31:0] kept;
+        bit write;
+        write = kind < 2;
+        kept = 32'h0A0 + attempt;
+        what = $sformatf("%s, stray address %h, reset %0.1f ns after the ready", write ? "write" : "read",
+                         stray[kind % 2], delays[d]);
+        write_ok(slice_address(1, REORDER_DELAY), kept);
+        write_ok(slice_address(0, PROFILE_DATA0), 32'h0BAD_0000 + attempt);
+        clocks(4);
+        cut_before_handshake(write, stray[kind % 2], 32'h155 + attempt, delays[d], 4 + attempt % 2, what);
+        expect_read(slice_address(1, REORDER_DELAY), kept, $sformatf("%s: slice 1 REORDER_DELAY", what), 32'h1FF);
+        expect_read(slice_address(0, PROFILE_DATA0), 32'h0BAD_0000 + attempt, $sformatf("%s: slice 0 PROFILE_DATA0", what));
+        attempt++;
+      end
+    progress($sformatf("%0d accesses cut by cfg_rst_n after the ready rose", attempt));
+    finish_checks();
+  endtask
+
+  // Offer a write to slice 3's REORDER_DELAY four cycles after a falling edge of the given cfg_clk phase,
+  // optionally with rst_n asserted offset cycles from the offer, and hold the valids until the slave takes it
+  task automatic offer_across_core_reset(input int phase, input bit with_reset, input int offset, input logic [31:0] value,
+                                         output nie_axi_request req, output longint effect);
+    longint offered;
+    int waits;
+    bit ready_seen;
+    logic [15:0] address;
+    address = slice_address(3, REORDER_DELAY);
+    req = new(address, value, 1);
+    effect = -1;
+    do @(negedge clk); while (cfg_phase != (phase == 0));
+    offered = cycle_count + 4;
+    fork
+      if (with_reset) begin
+        repeat (4 + offset) @(negedge clk);
+        rst_n = 0;
+        effect = cycle_count + 4;
+        // READY stays low from the edge at which the reset takes effect until the slave sees its end
+        ready_seen = 0;
+        forever begin
+          if (!ready_seen && cycle_count >= effect &&
+              (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
+            fail($sformatf("phase %0d offset %0d: ready high %0d cycles after the offer, core reset in effect from %0d",
+                           phase, offset, cycle_count - offered, effect - offered));
+            ready_seen = 1;
+          end
+          if (rst_n && cycle_count >= reset_release_cycle + 5) break;
+          @(negedge clk);
+          if (!rst_n && cycle_count >= effect + 12) begin
+            rst_n = 1;
+            reset_released();
+          end
+        end
+      end
+      begin
+        repeat (4) @(negedge clk);
+        req.issued_cycle = cycle_count;
+        s_axil_awaddr = req.address;
+        s_axil_wdata = req.data;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        waits = 0;
+        do begin
+          cfg_edge(waits == 0);
+          if (++waits > 1000) break;
+        end while (!(edge_awready && edge_wready));
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        req.ready_cycle = awready_rise;
+        req.taken_cycle = cycle_count;
+        waits = 0;
+        do begin
+          cfg_edge();
+          if (++waits > 1000) break;
+        end while (!(edge_bvalid && edge_bready));
+        req.response = (edge_bvalid && edge_bready) ? edge_bresp : ABORTED;
+        req.response_cycle = bvalid_rise;
+      end
+    join
+    req.done = 1;
+    if (req.taken_cycle < 0 || req.response == ABORTED)
+      fail($sformatf("phase %0d offset %0d: write offered at edge %0d not finished", phase, offset, offered));
+  endtask
+
+  task automatic run_core_reset_ready();
+    nie_axi_request req;
+    longint effect;
+    int ready_after[2];
+    int target_hits;
+    int early;
+    int waited;
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    bring_up();
+    target_hits = 0;
+    early = 0;
+    waited = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      // Find where the slave raises its ready without a reset
+      offer_across_core_reset(phase, 0, 0, 32'h0C0 + phase, req, effect);
+      ready_after[phase] = int'(req.ready_cycle - req.issued_cycle);
+      progress($sformatf("phase %0d: ready %0d cycles after the offer, taken %0d cycles after it, response %0d", phase,
+                         ready_after[phase], req.taken_cycle - req.ready_cycle, req.response));
+      if (req.response != OKAY) fail($sformatf("phase %0d: write without a reset answered %0d", phase, req.response));
+      expect_read(slice_address(3, REORDER_DELAY), 32'h0C0 + phase, "slice 3 REORDER_DELAY", 32'h1FF);
+
+      // Sweep the edge at which the core reset takes effect around that edge
+      for (int offset = -4; offset <= 4; offset++) begin
+        string what;
+        value = 32'h100 + 16 * phase + offset + 4;
+        what = $sformatf("phase %0d, reset %0d cycles from the offer", phase, offset);
+        offer_across_core_reset(phase, 1, offset, value, req, effect);
+        if (effect == req.issued_cycle + ready_after[phase] + 1) target_hits++;
+        progress($sformatf("%s: in effect %0d cycles after the offer, ready at %0d, taken at %0d, response %0d", what,
+                           effect - req.issued_cycle, req.ready_cycle - req.issued_cycle,
+                           req.taken_cycle - req.issued_cycle, req.response));
+        if (req.taken_cycle <= effect) begin
+          // Taken before the reset took effect, so cut
+          early++;
+          if (req.response != SLVERR && req.response != OKAY)
+            fail($sformatf("%s: write taken before the reset answered %0d", what, req.response));
+        end else if (req.taken_cycle <= reset_release_cycle) begin
+          fail($sformatf("%s: write taken at edge %0d inside the core reset (in effect from edge %0d), response %0d", what,
+                         req.taken_cycle - req.issued_cycle, effect - req.issued_cycle, req.response));
+        end else begin
+          waited++;
+          check_first_access(req, 1, 1, $sformatf("%s: slice 3 REORDER_DELAY write", what));
+          expect_read(slice_address(3, REORDER_DELAY), value, $sformatf("%s: slice 3 REORDER_DELAY", what), 32'h1FF);
+        end
+      end
+    end
+    progress($sformatf("%0d writes taken before the core reset, %0d after it, %0d with the reset in effect one edge after the ready",
+                       early, waited, target_hits));
+    if (target_hits == 0) fail("no core reset took effect between the ready and the next cfg_clk edge");
+    if (waited == 0) fail("no write waited for the end of the core reset");
+    wait_ready();
+    for (int p = 0; p < 4; p++) write_ok(slice_address(p, CTRL), 1);
+    finish_checks();
+  endtask
+
   // Jitter over the whole amplitude range with exact predicted slots
   task automatic jitter_phases();
     int paired[4];
@@ -2904,33 +3364,47 @@ module impairment_engine_tb;
       previous_packet[p] = null;
       expect_copy[p] = null;
     end
-    void'($value$plusargs("test=%s", test_name));
-    nie_report::test_name = test_name;
-    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    void'($value$plusargs("test=%s", test_list));
+    nie_report::test_name = test_list;
+    $display("run %s, clock period %0.3f ns", test_list, period_ns);
     if (self_test() != 0) fail("reference model self-test");
 
-    case (test_name)
-      "workload":     run_workload();
-      "fates":        run_fates();
-      "backpressure": run_backpressure();
-      "zero_profile": run_zero_profile();
-      "far":          run_far();
-      "core_reset":   run_core_reset();
-      "cfg_reset":    run_cfg_reset();
-      "config":       run_config();
-      "limits":       run_limits();
-      "slot_lists":   run_slot_lists();
-      "wrap":         run_wrap();
-      "far_held":     run_far_held();
-      default:        fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Run each test of a comma-separated list in turn, each from its own bring-up
+    list_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list.getc(i) != ",") continue;
+      test_name = test_list.substr(list_start, i - 1);
+      nie_report::test_name = test_name;
+      if (list_start > 0) clear_bench();
+      list_start = i + 1;
+      run_start_cycle = cycle_count;
+      case (test_name)
+        "workload":     run_workload();
+        "fates":        run_fates();
+        "backpressure": run_backpressure();
+        "zero_profile": run_zero_profile();
+        "far":          run_far();
+        "core_reset":   run_core_reset();
+        "cfg_reset":    run_cfg_reset();
+        "config":       run_config();
+        "limits":       run_limits();
+        "slot_lists":   run_slot_lists();
+        "wrap":         run_wrap();
+        "far_held":     run_far_held();
+        "dropped":      run_dropped();
+        "held_write":   run_held_write();
+        "cfg_reset_valids": run_cfg_reset_valids();
+        "core_reset_ready": run_core_reset_ready();
+        default:        fail($sformatf("unknown run %s", test_name));
+      endcase
+    end
 
     for (int p = 0; p < 4; p++)
       $display("port %0d: %0d received, %0d sent, %0d lost, %0d duplicated, %0d reordered, %0d saturated, %0d oversize",
                p, model[p].rx_packets, tx_count[p], model[p].lost_packets, model[p].duplicated_packets,
                model[p].reordered_packets, model[p].saturated_packets, model[p].oversize_packets);
     $display("%s: %0d cycles, %0d packets with an exact slot, %0d with either profile, latency at most %0d cycles over %0d packets",
-             test_name, cycle_count, exact_packets, two_profile_packets, max_latency, latency_samples);
+             test_list, cycle_count, exact_packets, two_profile_packets, max_latency, latency_samples);
     if (nie_report::errors != 0) begin
       $display("BENCH FAIL");
       $fatal(1, "%0d mismatches", nie_report::errors);
