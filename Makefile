@@ -139,7 +139,7 @@ early: build/impairment_slice/global_place.odb build/release_scheduler/synth.v b
 ci-flow: build/impairment_slice/check_setup.log build/impairment_slice/equivalence.log
 	MODULE=impairment_slice MACROS='$(impairment_slice_MACROS)' BLOCKS= SCAN_CHAINS='$(impairment_slice_SCAN_CHAINS)' STAGE=global_place \
 	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	$(MAKE) check-floorplan-bad check-clock-gate-bad
+	$(MAKE) check-floorplan-bad check-clock-gate-bad check-abstract-bad
 
 .PHONY: all model test mutants early ci-flow check-floorplan-bad check-clock-gate-bad
 
@@ -429,3 +429,52 @@ views-eco: scripts/handoff.py $(if $(filter build,$(VIEWS_BUILD)),build/eco/impa
 	$(PYTHON) scripts/handoff.py eco --build $(VIEWS_BUILD)
 
 .PHONY: views views-eco
+
+# Engine abstract of both hand-off sets, open at the process monitor's keep-out
+ABSTRACTS ?= build/handoff/signoff/lef/impairment_engine.lef build/handoff/eco/lef/impairment_engine.lef
+check_abstract = MODULE=impairment_engine LEF=$(1) openroad -no_init -threads $(THREADS) -exit scripts/check_abstract.tcl
+check-abstract:
+	@mkdir -p build/check_abstract
+	@status=0; for lef in $(ABSTRACTS); do \
+	    log=build/check_abstract/$$(basename $$(dirname $$(dirname $$lef))).log; \
+	    $(call check_abstract,$$lef) > $$log 2>&1 || status=1; \
+	    grep -E '^(pass|FAIL|check_abstract)' $$log || tail -5 $$log; \
+	    grep -q '^check_abstract: .*: all checks pass' $$log || status=1; \
+	done; exit $$status
+
+# An abstract closed at the keep-out below M7 and open over it on M8 must fail the check
+check-abstract-bad:
+	@mkdir -p build/check_abstract
+	@if $(call check_abstract,tests/cases/abstract_keep_out_bad.lef) > build/check_abstract/bad.log 2>&1; then \
+	    cat build/check_abstract/bad.log; echo "check-abstract-bad: the bad case passed"; exit 1; fi
+	@grep '^FAIL' build/check_abstract/bad.log || { tail -5 build/check_abstract/bad.log; echo "check-abstract-bad: failed for another reason"; exit 1; }
+	@[ "$$(grep -c '^FAIL: M[1-6] enters the keep-out' build/check_abstract/bad.log)" -eq 6 ] && \
+	    grep -q '^FAIL: M8 leaves .* um2 of the outline open$$' build/check_abstract/bad.log && \
+	    [ "$$(grep -c '^FAIL' build/check_abstract/bad.log)" -eq 7 ] || \
+	    { echo "check-abstract-bad: failed for another reason"; exit 1; }
+	@echo "check-abstract-bad: the bad case fails as it should"
+
+.PHONY: check-abstract check-abstract-bad
+
+# Timing views' constraints without port drivers, at every level
+check_view_constraints = MODULE=$(1) MACROS='$($(1)_MACROS)' BLOCKS='$($(1)_BLOCKS)' SDC=$(2) \
+    openroad -no_init -threads $(THREADS) -exit scripts/check_view_constraints.tcl
+view_constraints_inputs = $(foreach level,$(LEVELS),build/$(level)/synth.v) $(foreach block,$(impairment_engine_BLOCKS),build/$(block)/final_views.log)
+
+check-view-constraints: $(view_constraints_inputs)
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call check_view_constraints,$(level),$(call sdc_of,$(level))) > build/$(level)/check_view_constraints.log 2>&1 || status=1; \
+	    grep -E '^(check_view_constraints|FAIL)' build/$(level)/check_view_constraints.log || tail -5 build/$(level)/check_view_constraints.log; \
+	    grep -q '^check_view_constraints: $(level): all checks pass' build/$(level)/check_view_constraints.log || status=1;) \
+	exit $$status
+
+# Engine constraints whose drivers reach the views must fail the check
+check-view-constraints-bad: $(view_constraints_inputs)
+	@if $(call check_view_constraints,impairment_engine,tests/cases/view_drivers_bad.sdc) > build/check_view_constraints_bad.log 2>&1; then \
+	    cat build/check_view_constraints_bad.log; echo "check-view-constraints-bad: the bad case passed"; exit 1; fi
+	@grep '^FAIL' build/check_view_constraints_bad.log || { tail -5 build/check_view_constraints_bad.log; echo "check-view-constraints-bad: failed for another reason"; exit 1; }
+	@[ "$$(grep -c '^FAIL' build/check_view_constraints_bad.log)" -eq 1 ] && grep -q '^FAIL: impairment_engine: .* keeps [0-9]* driving cells in the timing views$$' build/check_view_constraints_bad.log || \
+	    { echo "check-view-constraints-bad: failed for another reason"; exit 1; }
+	@echo "check-view-constraints-bad: the bad case fails as it should"
+
+.PHONY: check-view-constraints check-view-constraints-bad

@@ -26,7 +26,8 @@ from a clean checkout, with the partitions first. Every file lands in
        are the kit's abstract cells.
    * - Abstract
      - ``impairment_engine.lef``
-     - Pins and the obstructions of every layer that the layout uses.
+     - Pins, and an obstruction over the outline on every layer that the
+       layout uses, open at the process monitor's keep-out below M7.
    * - Timing
      - ``impairment_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Each written in a session with its corner alone, from the func mode's
@@ -156,6 +157,16 @@ with a 5 um halo. The engine has no cell, row or wire below M7 in the 40 x
 40 um square from (381.4, 158.4) to (421.4, 198.4) um. Its M7, M8 and M9
 supply straps cross it, so the monitor's own wiring must stay below M7.
 
+The monitor is placed inside the engine's outline. Give its instance a
+location within that square, with the square's corners taken through the
+engine instance's placement and orientation into chip coordinates, and allow
+the overlap with the engine's instance in your placer. The abstract
+obstructs M1 to M6 and the implant layers everywhere except in the square,
+has no shape on V1 to V6 in it, and obstructs M7 to M9 over the whole
+outline. ``make check-abstract`` reads the engine's abstract in both hand-off
+sets and fails if a shape below M7 enters the square or if any metal from M1
+to M9 is left open elsewhere.
+
 Clock
 -----
 
@@ -163,8 +174,8 @@ Clock
 slices as a trunk. Each slice, the scheduler and the engine's own registers
 are fed from the trunk through delay chains sized so that their registers
 see the clock together. On the routed layout the top's registers see ``clk``
-493 ps after the pin on average at the slow corner, 381 ps at the typical
-and 320 ps at the fast one, as the timing views' sessions report. The
+485 ps after the pin on average at the slow corner, 376 ps at the typical
+and 316 ps at the fast one, as the timing views' sessions report. The
 slices are aimed 10 to 18 ps ahead of the others at the slow corner.
 
 Port budgets count from the mean arrival of the clock at the engine's port

@@ -9,8 +9,9 @@ load_design $build/final.odb
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Write the abstract once, with the slow view
+source flow/abstract.tcl
 if {$role eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/$module.lef
+    write_abstract $build/$module.lef
 }
 write_timing_model -library_name ${module}_${role} -cell_name $module $build/${module}_${role}.lib
 

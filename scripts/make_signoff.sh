@@ -194,7 +194,8 @@ done
         sleep 30
     done
     for name in flat-timing flat-timing-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-                vt-share check-floorplan-final flat-timing-eco late-change-top-bad; do
+                vt-share check-floorplan-final flat-timing-eco late-change-top-bad check-abstract-bad \
+                check-view-constraints check-view-constraints-bad; do
         check "$name" "$lane_threads" "$lane_gb" || lane=1
     done
     say "lane ended with status $lane"
@@ -227,7 +228,7 @@ for name in ir-sum ir-sum-bad ir-spread ir-spread-bad; do
 done
 wait "$top_eco_pid" || status=1
 check ir-spread-eco "$threads" "$ir_gb" || status=1
-for name in views views-eco; do
+for name in views views-eco check-abstract; do
     check "$name" || status=1
 done
 wait "$lane_pid" || status=1

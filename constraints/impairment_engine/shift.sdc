@@ -34,7 +34,11 @@ if {[info exists ::env(HOLD_SCAN_EN)] && $::env(HOLD_SCAN_EN)} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the drivers out while the timing views are written, because a view
+# would count the driver into every arc of the engine, clk included.
+if {![info exists ::env(VIEW_WITHOUT_DRIVERS)] || !$::env(VIEW_WITHOUT_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers

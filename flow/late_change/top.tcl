@@ -27,6 +27,7 @@ set ::env(VIEW_WITHOUT_DRIVERS) 1
 set ::clock_tree_built 1
 set ::env(BLOCKS) {}
 source flow/load.tcl
+source flow/abstract.tcl
 set ::env(BLOCKS) $block_list
 dict for {block dir} $dir_of {
     foreach file [list $dir/$block.lef $dir/${block}_${role}.lib] {
@@ -46,7 +47,7 @@ load_design $build/final.odb
 if {$role eq "slow"} {
     write_def $out/final.def
     write_verilog $out/final.v
-    write_abstract_lef -bloat_occupied_layers $out/$module.lef
+    write_abstract $out/$module.lef
 }
 if {$role eq "slow"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
