@@ -4,7 +4,33 @@
 # driver is not counted twice. Read the level's constraints both ways: with the
 # variable set no input may keep a driving cell, and without it the check must
 # see the drivers, or it could not have seen a missing guard.
-source flow/load.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set module $::env(MODULE)
+set build build/$module
+
+# Read the kit, the slow libraries and the synthesized netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+foreach block $::env(BLOCKS) {
+    read_lef build/$block/$block.lef
+}
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt SS]
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach block $::env(BLOCKS) {
+    read_liberty build/$block/${block}_slow.lib
+}
 
 proc driving_cells {sdc written} {
     read_sdc $sdc
