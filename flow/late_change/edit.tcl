@@ -294,20 +294,26 @@ set reset_gates {}
 for {set index 0} {$index < 9} {incr index} {
     set register [inst_of "u_control.u_draw.s1_reorder_delay\[$index\]\$_SDFF_PP0_"]
     set gate [driver_through_buffers [net_of $register D]]
-    set port_pin NULL
+    set feed {}
     foreach iterm [$gate getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
+        # Follow hold buffers back to the port's register, and feed the first of them
+        set sink [list $gate [[$iterm getMTerm] getName]]
         set source [driver_of [$iterm getNet]]
+        while {$source ne "NULL" && [string match BUF* [[$source getMaster] getName]]} {
+            set sink [list $source A]
+            set source [driver_of [net_of $source A]]
+        }
         if {$source ne "NULL" && [string match {u_control.u_regs.reorder_delay*} [$source getName]]} {
-            set port_pin [[$iterm getMTerm] getName]
+            set feed $sink
         }
     }
-    if {$port_pin eq "NULL" || ![string match NOR2* [[$gate getMaster] getName]]} {
+    if {$feed eq {} || ![string match NOR2* [[$gate getMaster] getName]]} {
         error "late_change: s1_reorder_delay\[$index\] is not a reset NOR of the port's register"
     }
-    lappend reset_gates [list $gate $port_pin]
+    lappend reset_gates [list $gate {*}$feed]
 }
 set cut_place [center_of [lindex $reset_gates 0 0]]
 set over [take_cell OR3x1 late_delay_saturate $cut_place]
@@ -319,44 +325,43 @@ connect $over Y $over_net
 
 # Feed the draw stage from the field in place of the port's register
 for {set index 0} {$index < 9} {incr index} {
-    lassign [lindex $reset_gates $index] gate pin
+    lassign [lindex $reset_gates $index] gate sink pin
     set cut [take_cell NOR2x1 late_delay_$index [center_of $gate]]
     connect $cut A [dict get $drawn [expr {115 + $index}]]
     connect $cut B $over_net
     set net [new_net late_delay_${index}_n]
     connect $cut Y $net
-    connect $gate $pin $net
+    connect $sink $pin $net
 }
 
 # Find the clamp select of the release slot
 # desc_slot[0] takes c4_last[0] where the select is set and c4_slot[0]
-# otherwise. The select is followed back through inverters and buffers to the
-# gate that makes it.
-proc loads_near {flop} {
-    set found {}
-    foreach iterm [[net_of $flop QN] getITerms] {
-        set cell [$iterm getInst]
-        lappend found $cell
-        if {[string match INV* [[$cell getMaster] getName]]} {
-            foreach next [[net_of $cell Y] getITerms] {
-                lappend found [$next getInst]
-            }
+# otherwise. Synthesis builds that bit as an AND-OR or an OR-AND of both
+# flops' QN, with the select or its inverse on the pin paired with c4_last[0]'s.
+# That pin is followed back through inverters and buffers to the gate that
+# makes the select inverted, the form the patch below needs.
+set slot_net [net_of [inst_of "u_control.u_issue.c4_slot\[0\]\$_SDFF_PP0_"] QN]
+set last_net [net_of [inst_of "u_control.u_issue.c4_last\[0\]\$_SDFF_PP0_"] QN]
+set clamp_mux NULL
+foreach iterm [$last_net getITerms] {
+    set cell [$iterm getInst]
+    set kind [[$cell getMaster] getName]
+    if {![regexp {^(AO32|OA22)x} $kind]} {
+        continue
+    }
+    foreach other [$cell getITerms] {
+        if {[$other getNet] eq $slot_net} {
+            set clamp_mux $cell
+            set last_pin [[$iterm getMTerm] getName]
         }
     }
-    return $found
 }
-set slot_loads [loads_near [inst_of "u_control.u_issue.c4_slot\[0\]\$_SDFF_PP0_"]]
-set clamp_mux NULL
-foreach cell [loads_near [inst_of "u_control.u_issue.c4_last\[0\]\$_SDFF_PP0_"]] {
-    if {$cell in $slot_loads && [[$cell getMaster] getName] in {AO32x1_ASAP7_75t_R AO32x2_ASAP7_75t_R}} {
-        set clamp_mux $cell
-    }
-}
-if {$clamp_mux eq "NULL"} {
+if {$clamp_mux eq "NULL" || ![regexp {^B[12]$} $last_pin]} {
     error "late_change: the release-slot clamp multiplexer was not found"
 }
-set source [net_of $clamp_mux B2]
-set inverted 0
+set select_pin [expr {$last_pin eq "B1" ? "B2" : "B1"}]
+set source [net_of $clamp_mux $select_pin]
+set inverted [string match OA* [[$clamp_mux getMaster] getName]]
 while {1} {
     set cell [driver_of $source]
     set kind [[$cell getMaster] getName]
