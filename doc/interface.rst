@@ -47,7 +47,8 @@ clocks share one root and the AXI4-Lite port is synchronous to ``clk``.
 
 Both resets are synchronized inside the engine, assertion and release alike,
 so a reset takes effect three ``clk`` (or ``cfg_clk``) edges after the edge
-that first samples it low.
+that first samples it low. Hold each reset low across at least one rising edge
+of its clock (``cfg_clk`` for ``cfg_rst_n``).
 
 The timebase counts ``clk`` cycles. Call edge 0 the first rising edge of
 ``clk`` at which ``rst_n`` is sampled high after a core reset. The timebase is
@@ -138,8 +139,11 @@ been written, computed from its profile (read once, when its first beat
 arrives), its flow's state and three random draws:
 
 1. The arrival slot A is the slot in which the first beat moved at
-   ``rx<p>``. The issue slot I is the slot in which the descriptor is issued,
-   at least one cycle after the last beat.
+   ``rx<p>``. The issue slot I is the slot in whose first cycle the slice
+   sends the descriptor. With descriptor credits present and no earlier
+   packet of the port waiting, that cycle comes 13 to 18 cycles after the last
+   beat (13 to 17 after a last beat with ``tkeep`` all low that follows other
+   beats).
 2. offset = delay + jitter + (reordered ? ``REORDER_DELAY`` : 0). An offset
    above 500 slots is cut to 500 and counted in ``SATURATED_PACKETS``.
 3. slot = max(A + offset, I + F) with the lead F = 6 slots.
@@ -150,9 +154,11 @@ arrives), its flow's state and three random draws:
 
 The packet's first beat leaves ``tx<p>`` no earlier than the cycle in which the
 timebase equals 4 x slot and, when nothing else of the port is due, at most 16
-cycles later. Packets of one port leave in slot order, and packets of one slot
-in the order of their descriptors. Within a flow, packets leave in arrival
-order, except that a reordered packet may leave after later packets.
+cycles later. While other packets of the port are due, only the slot order and
+the rates of section Line rate and limits apply. Packets of one port leave in
+slot order, and packets of one slot in the order of their descriptors. Within a
+flow, packets leave in arrival order, except that a reordered packet may leave
+after later packets.
 
 Random draws and decisions
 --------------------------
@@ -262,10 +268,12 @@ Registers
 The AXI4-Lite slave runs on ``cfg_clk`` with a 16-bit byte address and 32-bit
 data. Accesses are word-aligned, ``WSTRB`` is ignored (a write sets the whole
 word), and ``AWPROT`` and ``ARPROT`` are ignored. The slave handles one access
-at a time and takes the write address and data together. A write counts as
-arrived when ``AWVALID`` or ``WVALID`` is high, and a write and a read that
-arrive together are served write first. Bits 11:0 of the address select the
-register within a block.
+at a time and takes the write address and data together, at a ``cfg_clk``
+edge at which ``AWVALID`` and ``AWREADY``, and ``WVALID`` and ``WREADY``, are
+high. It takes a read only at an edge at which ``ARVALID`` and ``ARREADY`` are
+both high. A write counts as arrived when ``AWVALID`` or ``WVALID`` is high.
+Whenever a write and a read both wait, the write is served first. Bits 11:0 of
+the address select the register within a block.
 
 At power-up, assert ``rst_n`` and ``cfg_rst_n`` together. Later, either can be
 asserted alone.
@@ -282,10 +290,11 @@ asserted alone.
    * - 0x5000 to 0x5FFF
      - Release scheduler
    * - 0x6000 to 0xFFFF
-     - Unmapped: DECERR
+     - Unmapped: DECERR, read data 0
 
 Within a block, an offset that is not listed reads as 0, ignores writes and
-responds OKAY.
+responds OKAY. Bits that a register does not list read 0 and ignore writes. A
+write to an RO register is ignored and answered OKAY.
 
 Engine registers
 ~~~~~~~~~~~~~~~~
@@ -340,7 +349,8 @@ Slice registers
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``READY``: the SRAMs are cleared after reset
+     - Bit 0 ``READY``: the SRAMs are cleared after reset. A slice answers
+       no access before its clear ends, so ``READY`` reads 1
    * - 0x008
      - ``SEED0``
      - RW
@@ -360,7 +370,8 @@ Slice registers
      - ``REORDER_DELAY``
      - RW
      - 0
-     - Bits 8:0: extra delay of a reordered packet, in slots
+     - Bits 8:0: extra delay of a reordered packet, in slots. A write is
+       answered as a seed write is, within 18 cycles
    * - 0x020
      - ``PROFILE_INDEX``
      - RW
@@ -417,7 +428,10 @@ Slice registers
      - ``FREE_CELLS``
      - RO
      - 512
-     - Free buffer cells
+     - Free buffer cells. A dropped packet's cells are free again once its
+       links are walked, in the order of the drops, one cell every two cycles
+       while the port sends nothing. The step from one dropped packet to the
+       next can take two cycles more
    * - 0x060
      - ``FREE_DESCRIPTORS``
      - RO
@@ -477,7 +491,13 @@ Requests that meet
        write the old one. In between the order is free.
    * - Seed or ``REORDER_DELAY`` write during traffic
      - Packets whose last beat moves after ``BVALID`` use the new value, those
-       before ``AWVALID`` the old one. In between the order is free.
+       before ``AWVALID`` the old one. In between the order is free. The write
+       is answered once the packets whose last beat moved before it have taken
+       their draws. A packet takes its draws once its last beat has moved and
+       its profile has been read, so the answer does not wait for ``tx<p>``,
+       and register access stays open while any port is held. ``BVALID``
+       rises 9 or 10 cycles after ``AWVALID`` when no packet waits for its
+       draws, and within 18 cycles in any case.
    * - Counter read during an update
      - Returns the count before or after the update. The order is free.
    * - Descriptor for a slot the releaser has taken (late)
@@ -496,8 +516,8 @@ Requests that meet
        held at egress)
      - The slice holds the packet in its queue, and ``rx<p>_tready`` falls
        once that queue is full.
-   * - AXI4-Lite write and read in the same cycle
-     - The write is served first.
+   * - AXI4-Lite write and read both waiting
+     - The write is served first, even where the read arrived earlier.
 
 Resets alone
 ------------
@@ -512,14 +532,22 @@ Resets alone
        ``tx<p>_tvalid`` fall, counters, profiles, state and generators return
        to their reset values (profiles and state after the 256-cycle clear).
        An AXI4-Lite access in flight to a slice or the scheduler completes with
-       SLVERR and read data 0, even if the block had already answered. The
+       SLVERR and read data 0, even if the block had already answered. A
+       response already valid at the edge at which the reset takes effect
+       stands. An access to the engine registers completes normally. The
        slave takes no new access, to any address, while the core domain is in
-       reset.
+       reset. ``AWREADY``, ``WREADY`` and ``ARREADY`` are low from the ``clk``
+       edge at which the reset takes effect, so an access offered across that
+       edge waits and is taken once ``READY`` rises after the reset. Where that
+       edge is also a ``cfg_clk`` edge, a handshake at it is taken and answered
+       as an access in flight.
    * - ``cfg_rst_n`` alone, in traffic
      - Traffic goes on unchanged. The slave drops its handshakes and clears
-       ``SCRATCH``. A response still on its way from a slice or the scheduler
-       is discarded, and the slave takes no access until it has arrived. An
-       access that had reached a slice may still take effect there.
+       ``SCRATCH``. With the valids low it takes no write or read, whatever
+       the address and data lines carry. A response still on its way from a
+       slice or the scheduler is discarded, and the slave takes no access
+       until it has arrived. An access that had reached a slice may still
+       take effect there.
    * - Access in the first cycle after a reset ends
      - The slave raises ``AWREADY`` and ``WREADY`` (or ``ARREADY``) at the
        edge that the table below gives, whether the access is issued in the

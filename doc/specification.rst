@@ -227,10 +227,11 @@ first beat at ``tx<p>_tdata``:
      - 13, with 3 cycles of margin
 
 The lead F of 6 slots covers the descriptor's way from issue to the wheel: the
-issue slot is rounded down (3 cycles), the slice's descriptor register (1),
-the station (1), the scheduler's input FIFO (1), the wait for the port turn
-(up to 3), the enqueue pipeline (up to 6), and the releaser's read-ahead of one
-slot (4): 19 cycles, under 24.
+slice's descriptor register (1), the station (1), the scheduler's input FIFO
+(1), the wait for the port turn (up to 3), the enqueue pipeline (up to 6), and
+the releaser's read-ahead of one slot (4): 16 cycles, under 24. The budget
+starts in the first cycle of the issue slot, so it holds however soon after the
+last beat the issue comes.
 
 Scheduler rules
 ---------------
@@ -277,7 +278,15 @@ Slice rules
   four cycles, with a bypass for a write still in flight.
 - Packets that complete wait in a pending-packet queue for their decision and
   for descriptor credits. When the queue is full ``rx_tready`` falls.
-- A lost or oversize packet's cells are freed by walking its links.
+- A lost or oversize packet is handed to the discard path at its issue, and
+  the issue of later packets does not wait for its cells to be freed. The
+  discard path holds the packet that it walks and the next one in registers.
+  Every further dropped packet is linked to the one before it by writing its
+  first cell and length into bank 0 of the earlier packet's first cell, whose
+  data is never read again. The path walks each packet's cell links in the odd
+  cycles that the reader leaves free and frees one cell in each, in the order
+  of the drops. It can lose one such cycle where it moves on to the next
+  dropped packet.
 - The grant FIFO holds 4 grants. The reader reads one cell per odd cycle into
   two 512-bit registers used in turn, follows the links, frees cells of a grant
   that carries the free flag, and sends beats under egress credits.
@@ -537,7 +546,8 @@ takes one descriptor a port a slot in any case).
      - Odd cycles
    * - buffer banks
      - write one cell (four banks of a group)
-     - read one cell (four banks of a group)
+     - read one cell (four banks of a group), or in a cycle that the reader
+       leaves free, write or read a dropped packet's link in bank 0
    * - free list
      - write a pair of freed ids
      - read a pair of ids when the allocation queue runs low
@@ -547,22 +557,35 @@ takes one descriptor a port a slot in any case).
 
 The link SRAM sees three accesses in four cycles at line rate (one
 read-modify-write and one reader read), and four at most with a discard
-walk. A packet's last beat at ``rx`` reaches ``done_valid`` 5 to 8 cycles later, and a
-grant at the slice's port reaches ``eg_valid`` 4 or 5 cycles later.
+walk. A packet's last beat at ``rx`` reaches ``done_valid`` 5 to 8 cycles
+later, or 4 to 7 after a last beat with ``tkeep`` all low that follows other
+beats (4 or 5 for an oversize packet), and a grant at the slice's port
+reaches ``eg_valid`` 4 or 5 cycles later.
 
 Slice control
 ~~~~~~~~~~~~~
 
 The profile SRAM is read in the cycle after a first beat and its word is
-stored in the packet's queue entry (8 entries). At ``done_valid`` the
-generators step, and duplicate, reorder, jitter, offset and its saturation
-follow over six cycles. Issue starts in phase 3 with a credit check and takes
-seven cycles: state read in phase 0, Gilbert-Elliott and loss, the maximum
-with I + F, the clamp, the descriptor in phase 0 of the next slot and a
-duplicate's copy one cycle later, and the state write in phase 1. The aging
-sweep reads in phase 2 and writes in phase 3, and an issue to the same flow
-cancels its write. A descriptor leaves 12 to 15 cycles after ``done_valid``
-when credits are present.
+stored in the packet's queue entry (8 entries). Whether the packet is oversize
+is decided at ``rx``. Once its last beat has moved and its profile has been
+read, a packet that is not oversize steps the generators, without waiting for
+its cells, and duplicate, reorder, jitter, offset and its saturation follow
+over six cycles. A write to ``SEED0`` to ``SEED2`` or ``REORDER_DELAY`` is
+applied between the draws of the packets whose last beat moved before the
+request and those after, so its answer waits for draws alone and not for
+egress. At most the 8 packets of the queue wait for their draws, which start
+one a cycle, so the write's answer comes at most 8 cycles later than with no
+draw due. A packet's issue waits for its draws and its ``done_valid``, starts
+in phase 3 with a credit check, and takes seven cycles: state read in phase 0,
+Gilbert-Elliott and loss, the maximum with I + F, the clamp, the descriptor in
+phase 0 of the next slot and a duplicate's copy one cycle later, and the state
+write in phase 1. A packet that may be lost, or is oversize, also needs one
+of four places for dropped packets, two for the packets in the issue pipeline
+and two for the odd cycles in which the reader keeps the discard path off the
+buffer. The aging sweep reads in phase 2 and writes in phase 3, and an issue to
+the same flow cancels its write. With credits present and no
+earlier packet waiting, a descriptor leaves 6 to 12 cycles after
+``done_valid``, 6 to 9 when the draws are done by then.
 
 Sizes at the first synthesis
 ----------------------------
@@ -819,12 +842,20 @@ registers and counters). They meet on these signals, all on ``clk``:
    * - ``discard_ready``
      - data path
      - 1
-     - Takes the discard in a cycle in which both are 1
+     - 1 while the discard path holds no next packet and none is chained, and
+       in every odd cycle that the reader leaves the buffer free. Takes the
+       discard in a cycle in which both are 1
    * - ``rx_packet_event``, ``tx_packet_event``
      - data path
      - 1, 1
      - Pulses for ``RX_PACKETS`` (last beat moved at ``rx`` in the cycle
-       before) and ``TX_PACKETS`` (last beat sent at ``eg``)
+       before) and ``TX_PACKETS`` (last beat sent at ``eg``). The control
+       starts a packet's draws after ``rx_packet_event``
+   * - ``rx_packet_oversize``
+     - data path
+     - 1
+     - With ``rx_packet_event``, whether the packet is over 16,383 bytes, by
+       the same count of beats as ``done_oversize``
    * - ``free_cells``
      - data path
      - 10

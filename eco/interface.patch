@@ -1,9 +1,9 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -140,19 +140,25 @@
- 1. The arrival slot A is the slot in which the first beat moved at
-    ``rx<p>``. The issue slot I is the slot in which the descriptor is issued,
-    at least one cycle after the last beat.
+@@ -144,11 +144,15 @@
+    packet of the port waiting, that cycle comes 13 to 18 cycles after the last
+    beat (13 to 17 after a last beat with ``tkeep`` all low that follows other
+    beats).
 -2. offset = delay + jitter + (reordered ? ``REORDER_DELAY`` : 0). An offset
 -   above 500 slots is cut to 500 and counted in ``SATURATED_PACKETS``.
 +2. offset = delay + jitter + (reordered ? ``reorder_extra`` : 0). An offset
@@ -20,19 +20,19 @@
  5. A packet that is not reordered sets L to its slot. A reordered packet leaves
     L as it was, so later packets of the flow can pass it.
  
- The packet's first beat leaves ``tx<p>`` no earlier than the cycle in which the
- timebase equals 4 x slot and, when nothing else of the port is due, at most 16
- cycles later. Packets of one port leave in slot order, and packets of one slot
--in the order of their descriptors. Within a flow, packets leave in arrival
--order, except that a reordered packet may leave after later packets.
-+in the order of their descriptors. Within a flow, the packets that are not
-+reordered leave in arrival order. A reordered packet is not ordered against
-+the other packets of its flow, so it can leave before earlier ones as well as
-+after later ones.
+@@ -157,8 +161,9 @@
+ cycles later. While other packets of the port are due, only the slot order and
+ the rates of section Line rate and limits apply. Packets of one port leave in
+ slot order, and packets of one slot in the order of their descriptors. Within a
+-flow, packets leave in arrival order, except that a reordered packet may leave
+-after later packets.
++flow, the packets that are not reordered leave in arrival order. A reordered
++packet is not ordered against the other packets of its flow, so it can leave
++before earlier ones as well as after later ones.
  
  Random draws and decisions
  --------------------------
-@@ -201,7 +207,9 @@
+@@ -207,7 +212,9 @@
  5. A duplicated packet leaves twice, both copies at the same slot, the copy
     right behind the original. Where the copy reaches the scheduler after the
     releaser has taken that slot (a late descriptor), it leaves in the next slot
@@ -43,7 +43,7 @@
  
  Two runs with the same seeds, profiles and packet sequence give the same
  decisions, whatever the idle cycles and back-pressure.
-@@ -248,8 +256,8 @@
+@@ -254,8 +261,8 @@
       - ``flag``
       - Stored and read back, no function
     * - 127:116
@@ -54,18 +54,19 @@
  
  The state entry of each flow is 32 bits: bit 31 is the loss state s (1 = bad)
  and bits 30:0 the last release slot L. After a core reset every profile and
-@@ -360,7 +368,9 @@
+@@ -370,8 +377,9 @@
       - ``REORDER_DELAY``
       - RW
       - 0
--     - Bits 8:0: extra delay of a reordered packet, in slots
+-     - Bits 8:0: extra delay of a reordered packet, in slots. A write is
+-       answered as a seed write is, within 18 cycles
 +     - Bits 8:0: stored and read back, no function. A write is answered as a
 +       seed write is, once the packets whose last beat moved before it have
-+       taken their draws
++       taken their draws, within 18 cycles
     * - 0x020
       - ``PROFILE_INDEX``
       - RW
-@@ -471,11 +481,12 @@
+@@ -485,11 +493,12 @@
     * - Case
       - Outcome
     * - Profile write while packets of that flow arrive
@@ -78,5 +79,5 @@
 -   * - Seed or ``REORDER_DELAY`` write during traffic
 +   * - Seed write during traffic
       - Packets whose last beat moves after ``BVALID`` use the new value, those
-        before ``AWVALID`` the old one. In between the order is free.
-    * - Counter read during an update
+        before ``AWVALID`` the old one. In between the order is free. The write
+        is answered once the packets whose last beat moved before it have taken
