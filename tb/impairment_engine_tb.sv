@@ -2923,8 +2923,125 @@ module impairment_engine_tb;
     check_release_bound(kept, 18, "port 0 behind 16000 lost bytes");
   endtask
 
+  // Pick a packet length from a mix with one- and three-beat last cells and a few long packets
+  function automatic int mixed_length(int index, int longest);
+    case (index % 6)
+      0: return 65;
+      1: return 97;
+      2: return 129;
+      5: return (random_range(0, 7) == 0) ? random_range(1519, longest) : 1518;
+      default: return random_range(64, 1518);
+    endcase
+  endfunction
+
+  // Lose every packet of a mixed stream at line rate, then read the free cells back on the idle port
+  task automatic lost_mixed_line_rate(int p);
+    localparam int STREAM_CYCLES = 24000;
+    // Every cell of the buffer is free again 2 x 512 cycles after the last beat, because the walk frees one
+    // cell every two cycles while the port sends nothing. 64 cycles more cover the decision and issue.
+    localparam int WALK_MARGIN = 64;
+    nie_packet sent[$];
+    longint stalls;
+    int beats;
+    int lost;
+    progress($sformatf("port %0d: every packet lost, mixed sizes at line rate for %0d cycles", p, STREAM_CYCLES));
+    set_bench_seed(32'h0DD5_12E5);
+    wait_timebase(4 * (slot_now() + 2));
+    stalls = rx_stall_cycles[p];
+    beats = 0;
+    for (int n = 0; beats < STREAM_CYCLES; n++) begin
+      sent.push_back(send(p, 1, mixed_length(n, MAX_LENGTH)));
+      beats += sent[n].beats();
+    end
+    wait_ingress();
+
+    // Count the losses and check the ready
+    lost = 0;
+    foreach (sent[i]) if (sent[i].fate[0].lost) lost++;
+    progress($sformatf("port %0d: %0d packets of %0d beats in %0d cycles, %0d lost, rx_tready low for %0d cycles", p,
+                       sent.size(), beats, sent[$].last_time - sent[0].first_time + 1, lost,
+                       rx_stall_cycles[p] - stalls));
+    if (rx_stall_cycles[p] != stalls)
+      fail($sformatf("port %0d: rx_tready low for %0d cycles in a stream of lost packets at line rate", p,
+                     rx_stall_cycles[p] - stalls));
+
+    // Read the free cells once the walk is done
+    wait_timebase(sent[$].last_time + 2 * CELLS + WALK_MARGIN);
+    expect_read(slice_address(p, FREE_CELLS), CELLS,
+                $sformatf("slice %0d FREE_CELLS %0d cycles after the last lost packet", p, 2 * CELLS + WALK_MARGIN));
+    drain();
+  endtask
+
+  // Send Gilbert-Elliott loss bursts at mixed sizes, with a short packet of a lossless flow after every two to five
+  // of them. The delay of 10 slots leaves most slots at I + F, so that a held issue shows at once.
+  task automatic loss_bursts_line_rate(int p);
+    localparam int STREAM_CYCLES = 8000;
+    nie_packet kept[$];
+    nie_packet bursty[$];
+    nie_packet free_run[$];
+    longint stalls;
+    int beats;
+    int run_length;
+    int bursts;
+    int longest;
+    int lost;
+    progress($sformatf("port %0d: loss bursts at mixed sizes beside a lossless flow, %0d cycles", p, STREAM_CYCLES));
+    write_profile(p, 6, make_profile(.delay(10)));
+    write_profile(p, 7, make_profile(.delay(10), .good_to_bad(16'h4000), .bad_to_good(16'h0C00),
+                                     .loss_good(16'h0800), .loss_bad(16'hF000)));
+    set_bench_seed(32'h6E11_B0A7);
+    wait_timebase(4 * (slot_now() + 2));
+    stalls = rx_stall_cycles[p];
+    beats = 0;
+    for (int lossy_left = 3; beats < STREAM_CYCLES; lossy_left--) begin
+      nie_packet pkt;
+      if (lossy_left == 0) begin
+        pkt = send(p, 6, random_range(64, 256));
+        kept.push_back(pkt);
+        lossy_left = random_range(3, 6);
+      end else begin
+        pkt = send(p, 7, mixed_length(bursty.size(), 4000));
+        bursty.push_back(pkt);
+      end
+      beats += pkt.beats();
+    end
+    wait_ingress();
+    if (rx_stall_cycles[p] != stalls)
+      fail($sformatf("port %0d: rx_tready low for %0d cycles under loss bursts at line rate", p,
+                     rx_stall_cycles[p] - stalls));
+    drain();
+
+    // Count the bursts of the lossy flow
+    run_length = 0;
+    bursts = 0;
+    longest = 0;
+    lost = 0;
+    foreach (bursty[i]) begin
+      if (bursty[i].fate[0].lost) begin
+        lost++;
+        run_length++;
+        if (run_length > longest) longest = run_length;
+        if (run_length == 4) bursts++;
+      end else begin
+        run_length = 0;
+      end
+    end
+    progress($sformatf("port %0d: %0d of %0d packets of flow 7 lost, %0d bursts of four or more, longest %0d", p, lost,
+                       bursty.size(), bursts, longest));
+    if (bursts == 0) fail($sformatf("port %0d: no loss burst of four or more packets", p));
+
+    // Hold the lossless flow to its slot wherever nothing else of the port was due
+    foreach (kept[i]) if (kept[i].uncontended) free_run.push_back(kept[i]);
+    progress($sformatf("port %0d: %0d of %0d lossless packets found the port free at their slot", p, free_run.size(),
+                       kept.size()));
+    if (3 * free_run.size() < kept.size())
+      fail($sformatf("port %0d: only %0d of %0d lossless packets found the port free at their slot", p,
+                     free_run.size(), kept.size()));
+    check_release_bound(free_run, 10, $sformatf("port %0d beside loss bursts", p));
+  endtask
+
   task automatic run_dropped();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     bring_up();
 
     // Lost flow, short-delay flow and lossless flow, port 0 first so that the replay starts in time
@@ -2934,6 +3051,10 @@ module impairment_engine_tb;
       if (p == 0) replay_dropped();
       write_profile(p, 5, make_profile(.delay(40)));
     end
+
+    // Mixed sizes, lost and in bursts, ahead of the sweep so that their lines are reported
+    lost_mixed_line_rate(2);
+    loss_bursts_line_rate(3);
 
     // Sweep the dropped packet over the ports
     dropped_then_line_rate(1, MAX_LENGTH, "lost packet");
