@@ -3130,6 +3130,165 @@ module impairment_engine_tb;
                      read_request.data));
   endtask
 
+  // Write a seed or REORDER_DELAY of port p while short packets arrive. From shortly before the request until the
+  // readback the packets belong to a flow whose fates use none of the written generator's draws, so their
+  // decisions hold whichever side of the load they fall on. The readback then shows where the load fell.
+  task automatic ordered_write_in_traffic(input int p, input int which, input int offset, input int gap,
+                                          output int window, ref nie_packet reordered[$]);
+    localparam int RANDOM_FLOW = 60;
+    nie_axi_request request;
+    nie_packet random_last;
+    nie_packet after[$];
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] candidate;
+    int quiet_flow;
+    int unsigned count_at_request;
+    bit issued;
+    int taken;
+    string name;
+
+    name = (which == 3) ? "REORDER_DELAY" : $sformatf("SEED%0d", which);
+    quiet_flow = (which == 3) ? RANDOM_FLOW : RANDOM_FLOW + 1 + which;
+
+    // Run packets with random fates
+    random_last = null;
+    for (int c = 0; c < 24; c++) begin
+      if (rx_queue[p].size() < 2) random_last = send(p, RANDOM_FLOW, 16, gap);
+      clocks(1);
+    end
+
+    // Switch flows and let the last random packet end
+    while (!random_last.decided) begin
+      if (rx_queue[p].size() < 2) void'(send(p, quiet_flow, 16, gap));
+      clocks(1);
+    end
+    for (int c = 0; c < offset; c++) begin
+      if (rx_queue[p].size() < 2) void'(send(p, quiet_flow, 16, gap));
+      clocks(1);
+    end
+
+    // Write while packets keep arriving
+    if (which == 3) value = 30 + 20 * offset;
+    else begin
+      traffic_random = xorshift(traffic_random);
+      value = traffic_random;
+    end
+    address = slice_address(p, (which == 3) ? REORDER_DELAY : SEED0 + 4 * which);
+    if (which < 3) seed_window_count[p][which] = 0;
+    request = new(address, value, 1);
+    write_requests.push_back(request);
+    issued = 0;
+    count_at_request = 0;
+    while (!request.done) begin
+      if (rx_queue[p].size() < 2) void'(send(p, quiet_flow, 16, gap));
+      clocks(1);
+      if (!issued && request.issued_cycle >= 0) begin
+        issued = 1;
+        count_at_request = rx_count[p];
+      end
+    end
+    window = (which < 3) ? seed_window_count[p][which] : int'(rx_count[p] - count_at_request);
+    if (request.response != OKAY) fail($sformatf("%s write in traffic: response %0d", name, request.response));
+
+    // Reordered packets after the response must take the new delay
+    if (which == 3)
+      while (after.size() < 16) begin
+        if (rx_queue[p].size() < 2) after.push_back(send(p, RANDOM_FLOW, 16, gap));
+        clocks(1);
+      end
+
+    // Stop ingress, then read the register back
+    wait_ingress();
+    clocks(40);
+    if (which == 3) begin
+      read_ok(address, readback);
+      if (readback[8:0] !== value[8:0])
+        fail($sformatf("slice %0d REORDER_DELAY reads %0d after a write of %0d in traffic", p, readback[8:0],
+                       value[8:0]));
+      foreach (after[i])
+        if (after[i].decided && after[i].candidates == 1 && !after[i].fate[0].lost && after[i].fate[0].reordered)
+          reordered.push_back(after[i]);
+      progress($sformatf("port %0d: REORDER_DELAY %0d written at offset %0d, gap %0d, %0d packets in the window",
+                         p, value[8:0], offset, gap, window));
+      return;
+    end
+
+    // Find how many packets of the window took the new seed. The model was loaded at the response and has
+    // stepped for every later packet, so the generator must read as the model stepped once per window packet
+    // that drew after the load. Load the model from the readback either way, so that the rest stays checked.
+    read_ok(address, readback);
+    candidate = model[p].generator[which];
+    taken = -1;
+    for (int j = 0; j <= window && taken < 0; j++) begin
+      if (candidate === readback) taken = j;
+      candidate = xorshift(candidate);
+    end
+    if (taken < 0)
+      fail($sformatf("slice %0d %s reads %h, not seed %h stepped for any split of the %0d packets in the write window",
+                     p, name, readback, value, window));
+    else
+      progress($sformatf("port %0d: %s written at offset %0d, gap %0d, %0d packets in the window, %0d of them on the new seed",
+                         p, name, offset, gap, window, taken));
+    model[p].generator[which] = readback;
+    seed_window_count[p][which] = 0;
+  endtask
+
+  // Sweep seed and REORDER_DELAY writes across the arrival of back-to-back short packets on port p
+  task automatic ordered_write_sweep(int p);
+    localparam int OFFSETS = 6;
+    int landed[4];
+    int window;
+    int total;
+    nie_packet reordered[$];
+    string names[4] = '{"SEED0", "SEED1", "SEED2", "REORDER_DELAY"};
+
+    // Set up a flow with random fates and one for each written register that ignores it
+    progress($sformatf("port %0d: ordered writes in traffic", p));
+    write_profile(p, 60, make_profile(.delay(8), .jitter(6), .duplicate_prob(12000), .reorder_prob(12000),
+                                      .good_to_bad(6000), .bad_to_good(20000), .loss_good(6000), .loss_bad(30000)));
+    write_profile(p, 61, make_profile(.delay(8), .jitter(6), .duplicate_prob(12000), .reorder_prob(12000)));
+    write_profile(p, 62, make_profile(.delay(8), .jitter(6), .good_to_bad(6000), .bad_to_good(20000),
+                                      .loss_good(6000), .loss_bad(30000)));
+    write_profile(p, 63, make_profile(.delay(8), .duplicate_prob(12000), .reorder_prob(12000), .good_to_bad(6000),
+                                      .bad_to_good(20000), .loss_good(6000), .loss_bad(30000)));
+    write_ok(slice_address(p, REORDER_DELAY), 10);
+
+    // Write each register at a sweep of offsets and packet gaps. Short packets back to back outrun the issue, so
+    // their descriptors are not bounded in time.
+    issue_bound[p] = 0;
+    total = 0;
+    for (int which = 0; which < 4; which++) begin
+      landed[which] = 0;
+      for (int n = 0; n < OFFSETS; n++) begin
+        ordered_write_in_traffic(p, which, n, n % 3, window, reordered);
+        if (window > 0) landed[which]++;
+      end
+      total += landed[which];
+    end
+    drain();
+    issue_bound[p] = 1;
+
+    // Check that the reordered packets after each REORDER_DELAY response left no earlier than the new delay
+    foreach (reordered[i])
+      if (reordered[i].copies_seen == 0)
+        fail($sformatf("port %0d seq %0d: reordered packet never left", p, reordered[i].seq));
+      else if (reordered[i].egress_time < 4 * reordered[i].slot_low())
+        fail($sformatf("port %0d seq %0d: reordered packet left at %0d, before slot %0d", p, reordered[i].seq,
+                       reordered[i].egress_time, reordered[i].slot_low()));
+
+    // Report how many writes met packets in their window
+    for (int which = 0; which < 4; which++) begin
+      progress($sformatf("port %0d: %0d of %0d %s writes with packets in the window", p, landed[which], OFFSETS,
+                         names[which]));
+      if (landed[which] == 0) fail($sformatf("port %0d: no %s write met a packet in its window", p, names[which]));
+    end
+    progress($sformatf("port %0d: %0d of %0d ordered writes with packets in the window, %0d reordered packets after a REORDER_DELAY response",
+                       p, total, 4 * OFFSETS, reordered.size()));
+    if (reordered.size() == 0) fail($sformatf("port %0d: no reordered packet after a REORDER_DELAY response", p));
+  endtask
+
   task automatic run_held_write();
     nie_axi_request write_request;
     nie_axi_request read_request;
@@ -3179,6 +3338,9 @@ module impairment_engine_tb;
     issue_bound[2] = 1;
     drain();
     write_seed(2, 1, 32'h0DD5_EED1);
+
+    // Seed and REORDER_DELAY writes that meet packets waiting for their draws
+    ordered_write_sweep(3);
     finish_checks();
   endtask
 
