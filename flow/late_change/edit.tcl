@@ -299,11 +299,25 @@ for {set index 0} {$index < 9} {incr index} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        # Follow hold buffers back to the port's register, and feed the first of them
+        # Follow buffers back to the port's register, and feed the earliest one
+        # that serves this pin alone, so that hold padding on the path stays in
+        # it and a buffer that also drives a scan input keeps its other load
         set sink [list $gate [[$iterm getMTerm] getName]]
         set source [driver_of [$iterm getNet]]
+        set alone 1
         while {$source ne "NULL" && [string match BUF* [[$source getMaster] getName]]} {
-            set sink [list $source A]
+            set loads 0
+            foreach load [[net_of $source Y] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads != 1} {
+                set alone 0
+            }
+            if {$alone} {
+                set sink [list $source A]
+            }
             set source [driver_of [net_of $source A]]
         }
         if {$source ne "NULL" && [string match {u_control.u_regs.reorder_delay*} [$source getName]]} {
