@@ -30,18 +30,105 @@ foreach inst [$block getInsts] {
         lappend registers $inst
     }
 }
+
+proc clock_arrival {pin} {
+    with_output_to_variable report [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc clock_driver {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
 set mean [mean_clock_arrival clk slow]
-set late_groups {}
+set lateness {}
 foreach inst $registers {
-    with_output_to_variable report [list report_arrival -scene slow -digits 3 [get_pins [$inst getName]/CLK]]
-    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late] && ($early + $late) / 2 - $mean >= 40} {
-        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            dict lappend late_groups [$driver getInst] $inst
-        }
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival ne ""} {
+        dict set lateness $inst [expr {$arrival - $mean}]
+    }
+}
+
+# Shorten the subtree of a clock gate with late registers
+# A gate whose registers lie far apart gets a subtree of its own, a buffer
+# under the gate and leaf buffers under that, and its far registers can arrive
+# 50 ps or more after the mean. A buffer of their own fed above them would hang
+# on the gate's output and slow every register behind the gate. Instead the
+# gate drives its leaf buffers itself, the gate and the leaves at a larger size,
+# which takes the middle buffer's delay out of every path behind it, and its
+# registers stay where they are. Only the gate's own nets change, so no other
+# register moves.
+set gate_registers {}
+dict for {inst late} $lateness {
+    set cell [clock_driver [[$inst findITerm CLK] getNet]]
+    while {$cell ne "NULL" && [string match BUF* [[$cell getMaster] getName]]} {
+        set cell [clock_driver [[$cell findITerm A] getNet]]
+    }
+    if {$cell ne "NULL" && [string match ICG* [[$cell getMaster] getName]]} {
+        dict lappend gate_registers $cell $inst
     }
 }
 set touched {}
+set gated {}
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+set leaf_master_large [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+dict for {gate group} $gate_registers {
+    set latest [tcl::mathfunc::max {*}[lmap inst $group {dict get $lateness $inst}]]
+    if {$latest < 40} {
+        continue
+    }
+    set gated_clock [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_clock getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || ![string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set middle [[lindex $sinks 0] getInst]
+    set middle_net [[$middle findITerm Y] getNet]
+    foreach iterm [lmap iterm [$middle_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+        $iterm disconnect
+        $iterm connect $gated_clock
+    }
+    if {[$gated_clock getWire] ne "NULL"} {
+        odb::dbWire_destroy [$gated_clock getWire]
+    }
+    if {[$middle_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$middle_net getWire]
+    }
+    set master [[$gate getMaster] getName]
+    $gate swapMaster $gate_master
+    foreach iterm [$gated_clock getITerms] {
+        set leaf [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$leaf getMaster] getName] in {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}} {
+            $leaf swapMaster $leaf_master_large
+            lappend touched [[$leaf findITerm Y] getNet]
+        }
+        # Move a leaf more than 50 um away halfway to the gate, so that the
+        # leaf rather than the gate drives half of the long wire
+        lassign [$gate getLocation] gate_x gate_y
+        lassign [$leaf getLocation] leaf_x leaf_y
+        if {[$iterm isInputSignal] && abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y) > 50 * $dbu} {
+            $leaf setLocation [expr {($leaf_x + $gate_x) / 2}] [expr {($leaf_y + $gate_y) / 2}]
+            puts "eco: [$leaf getName] moved halfway to [$gate getName]"
+        }
+    }
+    set gated [concat $gated $group]
+    puts [format "eco: %s drives the leaves of %s, sized from %s to ICGx5, for %d registers up to %.1f ps late" \
+        [$gate getName] [$middle getName] $master [llength $group] $latest]
+}
+
+set late_groups {}
+dict for {inst late} $lateness {
+    if {$late >= 40 && $inst ni $gated} {
+        set driver [clock_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+            dict lappend late_groups $driver $inst
+        }
+    }
+}
 set index 0
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 dict for {leaf group} $late_groups {
@@ -102,6 +189,34 @@ foreach inst $registers {
 foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Remove the clock buffers that the moves left without a load
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {[$input getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+            continue
+        }
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        puts "eco: [$inst getName] removed, it drove nothing"
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        set removed 1
     }
 }
 
