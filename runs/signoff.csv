@@ -36,34 +36,34 @@ impairment_engine_eco,wire_length_um,445303
 impairment_slice,bench_cycles,7008
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
-impairment_slice,cell_area_um2,5603.65
+impairment_slice,cell_area_um2,5544.09
 impairment_slice,core_area_um2,35151.2
 impairment_slice,die_area_um2,36143.8
 impairment_slice,excepted_endpoints,0
 impairment_slice,exceptions,2
-impairment_slice,hold_slack_ns,0.008241
+impairment_slice,hold_slack_ns,0.00231
 impairment_slice,period_ns,0.909
-impairment_slice,power_mw,63.1512
-impairment_slice,setup_slack_ns,0.02255
-impairment_slice,synth_cells,19336
-impairment_slice,timed_endpoints,38750
-impairment_slice,wire_length_um,543842
+impairment_slice,power_mw,63.207
+impairment_slice,setup_slack_ns,0.029099
+impairment_slice,synth_cells,19872
+impairment_slice,timed_endpoints,39236
+impairment_slice,wire_length_um,539205
 impairment_slice_eco,bench_cycles,7008
 impairment_slice_eco,bench_port_gbps,140.8
 impairment_slice_eco,bench_release_latency_cycles,13
-impairment_slice_eco,cell_area_um2,5649.72
-impairment_slice_eco,cells_moved_or_resized,2
+impairment_slice_eco,cell_area_um2,5589.91
+impairment_slice_eco,cells_moved_or_resized,0
 impairment_slice_eco,core_area_um2,35151.2
 impairment_slice_eco,die_area_um2,36143.8
 impairment_slice_eco,excepted_endpoints,0
 impairment_slice_eco,exceptions,2
-impairment_slice_eco,hold_slack_ns,0.008241
+impairment_slice_eco,hold_slack_ns,0.00231
 impairment_slice_eco,period_ns,0.909
-impairment_slice_eco,power_mw,63.1613
-impairment_slice_eco,setup_slack_ns,0.023742
-impairment_slice_eco,synth_cells,19515
-impairment_slice_eco,timed_endpoints,39134
-impairment_slice_eco,wire_length_um,546925
+impairment_slice_eco,power_mw,63.2188
+impairment_slice_eco,setup_slack_ns,0.029701
+impairment_slice_eco,synth_cells,20554
+impairment_slice_eco,timed_endpoints,39620
+impairment_slice_eco,wire_length_um,543083
 release_scheduler,bench_cycles,7008
 release_scheduler,bench_port_gbps,140.8
 release_scheduler,bench_release_latency_cycles,13
