@@ -143,7 +143,8 @@ x = 130 um, y = 2 to 10 um, and the spare cells stand around (133, 20) um.
      - new
      - beside the draw stage
    * - The draw stage's 9 reorder-delay registers
-     - none, the inputs of their reset gates rewired
+     - none, the inputs of their reset gates rewired (at the first buffer
+       after the port's register where that buffer feeds the gate alone)
      - existing
      - in place
    * - Clamp select gated with "not reordered"
