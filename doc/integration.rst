@@ -113,7 +113,7 @@ reports are those of the late change's own configurations
 (``build/signoff/impairment_slice_eco/`` and
 ``build/signoff/impairment_engine_eco/``), and each of them is required.
 
-Release 1.0 is commit e8f1bb3, and run E9, one ``make signoff`` of that
+Release 1.1 is commit 89c38e1, and run E10, one ``make signoff`` of that
 commit from a clean checkout, built both sets, 40 files each. The ``eco``
 set, the design after the late change, is the one to integrate; the
 ``signoff`` set is the design before it. In both sets the partitions are
@@ -174,8 +174,8 @@ Clock
 slices as a trunk. Each slice, the scheduler and the engine's own registers
 are fed from the trunk through delay chains sized so that their registers
 see the clock together. On the routed layout the top's registers see ``clk``
-485 ps after the pin on average at the slow corner, 376 ps at the typical
-and 316 ps at the fast one, as the timing views' sessions report. The
+497 ps after the pin on average at the slow corner, 385 ps at the typical
+and 324 ps at the fast one, as the timing views' sessions report. The
 slices are aimed 10 to 18 ps ahead of the others at the slow corner.
 
 Port budgets count from the mean arrival of the clock at the engine's port

@@ -81,3 +81,7 @@ The records below explain each run that decided something.
      - ``e8-make-signoff-levels-fault.rst``: ``make signoff`` to its end in 2 h 50 min, with the top after the late change reading the scheduler's run at the release bars
    * - E9
      - ``e9-release-1.0.rst``: release 1.0, ``make signoff`` from a clean checkout of e8f1bb3 to its end, every step's time and memory, and every figure against the README
+   * - F1
+     - ``f1-four-rtl-faults-and-two-view-faults.rst``: four RTL faults and two faults of the hand-off views, their repairs and the bench runs and checks that fail before and pass after, the late change on the new slice, and the routed ECO stage's port-skew repair
+   * - E10
+     - ``e10-release-1.1.rst``: release 1.1, ``make signoff`` from a clean checkout of 89c38e1 to its end, every step's time, every figure against the README and against release 1.0, and the top's mutant check on the final bench (M3)

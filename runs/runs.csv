@@ -71,3 +71,10 @@ E9,2026-12-22,e8f1bb3,impairment_slice,release 1.0: whole sign-off run of the ch
 E9,2026-12-22,e8f1bb3,impairment_engine,release 1.0: whole sign-off run in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 76 min 7 s at 13 cores; 319.2 mW
 E9,2026-12-22,e8f1bb3,impairment_engine,release 1.0: whole sign-off run on the changed slice in make signoff,27.7,0,9.4,none,0,298374,59,20670,12.0,SIGNOFF OPEN on ir alone (tool: 8.07% and 7.25%) in 76 min 47 s at 13 cores; 319.2 mW
 E9,2026-12-22,e8f1bb3,release_scheduler,release 1.0: whole sign-off run at the release bars in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF FAIL with --release on mutants alone (25 of 30 without its own port bench; 26 needed) in 16 min 42 s; make signoff ended after 3 h 12 min 43 s
+E10,2026-12-23,89c38e1,impairment_slice,release 1.1: whole sign-off run at the release bars in make signoff,29.1,0,2.3,none,0,36144,55,31636,17.0,SIGNOFF PASS with --release in 17 min 29 s at 6 cores; 63.2 mW; IR 0.42%; 6239 hold buffers
+E10,2026-12-23,89c38e1,release_scheduler,release 1.1: whole sign-off run in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF PASS in 18 min 21 s at 4 cores; 57.9 mW; IR 0.34%
+E10,2026-12-23,89c38e1,impairment_slice,release 1.1: whole sign-off run of the changed slice at the release bars in make signoff,29.7,0,2.3,none,0,36144,55,31816,16.9,SIGNOFF PASS with --release in 22 min 11 s at 5 cores; 180 added; none resized or moved
+E10,2026-12-23,89c38e1,impairment_engine,release 1.1: whole sign-off run in make signoff,29.0,0,8.7,none,0,298374,59,20905,15.5,SIGNOFF OPEN on ir alone (tool: 8.08% and 7.26%) in 74 min 25 s at 13 cores; 319.3 mW
+E10,2026-12-23,89c38e1,impairment_engine,release 1.1: whole sign-off run on the changed slice in make signoff,29.0,0,8.7,none,0,298374,59,20905,15.5,SIGNOFF OPEN on ir alone (tool: 8.08% and 7.26%) in 68 min 35 s at 13 cores; 319.3 mW
+E10,2026-12-23,89c38e1,release_scheduler,release 1.1: whole sign-off run at the release bars in make signoff,56.5,0,9.8,none,0,24336,59,20384,7.3,SIGNOFF FAIL with --release on mutants alone (25 of 30 without its own port bench; 26 needed) in 16 min 40 s; make signoff ended after 3 h 3 min 50 s
+M3,2026-12-23,f017cff,impairment_engine,lock design bench coverage and mutants on the bench with the ordered-write sweep on every slice,,,,not routed,,,,,,PASS: mutants 27 of 30 and 20 of 20; lines 99.6% and branches 99.4%

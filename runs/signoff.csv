@@ -2,37 +2,37 @@ name,figure,value
 impairment_engine,bench_cycles,7008
 impairment_engine,bench_port_gbps,140.8
 impairment_engine,bench_release_latency_cycles,13
-impairment_engine,cell_area_um2,3978.84
+impairment_engine,cell_area_um2,3981.4
 impairment_engine,core_area_um2,293999
 impairment_engine,die_area_um2,298374
 impairment_engine,die_aspect,1.5
 impairment_engine,excepted_endpoints,28
 impairment_engine,exceptions,8
-impairment_engine,hold_slack_ns,0.009423
+impairment_engine,hold_slack_ns,0.008718
 impairment_engine,max_delays_ns,10.909
 impairment_engine,period_ns,0.909
-impairment_engine,power_mw,319.152
-impairment_engine,setup_slack_ns,0.02768
-impairment_engine,synth_cells,14763
+impairment_engine,power_mw,319.262
+impairment_engine,setup_slack_ns,0.028971
+impairment_engine,synth_cells,14878
 impairment_engine,timed_endpoints,32944
-impairment_engine,wire_length_um,445303
+impairment_engine,wire_length_um,444761
 impairment_engine_eco,bench_cycles,7008
 impairment_engine_eco,bench_port_gbps,140.8
 impairment_engine_eco,bench_release_latency_cycles,13
-impairment_engine_eco,cell_area_um2,3978.84
+impairment_engine_eco,cell_area_um2,3981.4
 impairment_engine_eco,core_area_um2,293999
 impairment_engine_eco,die_area_um2,298374
 impairment_engine_eco,die_aspect,1.5
 impairment_engine_eco,excepted_endpoints,28
 impairment_engine_eco,exceptions,8
-impairment_engine_eco,hold_slack_ns,0.009423
+impairment_engine_eco,hold_slack_ns,0.008718
 impairment_engine_eco,max_delays_ns,10.909
 impairment_engine_eco,period_ns,0.909
-impairment_engine_eco,power_mw,319.192
-impairment_engine_eco,setup_slack_ns,0.02768
-impairment_engine_eco,synth_cells,14763
+impairment_engine_eco,power_mw,319.309
+impairment_engine_eco,setup_slack_ns,0.028971
+impairment_engine_eco,synth_cells,14878
 impairment_engine_eco,timed_endpoints,32944
-impairment_engine_eco,wire_length_um,445303
+impairment_engine_eco,wire_length_um,444761
 impairment_slice,bench_cycles,7008
 impairment_slice,bench_port_gbps,140.8
 impairment_slice,bench_release_latency_cycles,13
@@ -74,7 +74,7 @@ release_scheduler,excepted_endpoints,0
 release_scheduler,exceptions,2
 release_scheduler,hold_slack_ns,0.009801
 release_scheduler,period_ns,0.909
-release_scheduler,power_mw,57.8535
+release_scheduler,power_mw,57.8588
 release_scheduler,setup_slack_ns,0.056479
 release_scheduler,synth_cells,17325
 release_scheduler,timed_endpoints,24616
