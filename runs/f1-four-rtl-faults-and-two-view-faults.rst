@@ -7,8 +7,8 @@ receives. All six were repaired in one change (commits ee256bf to dc6c5d5),
 and every level was laid out again and signed off in run E10. This record
 gives each fault's cause, its repair and the test of the project's own that
 fails on the design as delivered and passes after the repair. The bench
-figures come from the simulator on the RTL (``poppy sim -f tb/bench.f --top
-impairment_engine_tb +test=NAME``), run on a clone of 5c97438 and on the
+figures come from the simulator on the RTL, one bench run at a time
+(``tb/bench.f`` with ``+test=NAME``), on a clone of 5c97438 and on the
 repaired tree.
 
 Dropped packets held up the issue
